@@ -17,43 +17,43 @@ Ports
 All ports are synchronous to ``clk`` except the AXI ports, which are
 synchronous to ``ctl_clk``. The table below lists every port.
 
-=================  =====  =====  ==========  =============================================
-Port               Dir    Width  Clock       Function
-=================  =====  =====  ==========  =============================================
-``clk``            in     1      --          core clock, 1.12 GHz (892.8 ps)
-``ctl_clk``        in     1      --          control clock, ``clk`` divided by two
-``rst_n``          in     1      --          core reset, active low, asynchronous assertion
-``ctl_rst_n``      in     1      --          control reset, active low, asynchronous assertion
-``trk_valid``      in     1      ``clk``     track beat offered
-``trk_ready``      out    1      ``clk``     track beat accepted when both are high
-``trk_data``       in     96     ``clk``     track parameters (section 3.1)
-``trk_eoe``        in     1      ``clk``     end-of-event marker beat
-``vtx_valid``      out    1      ``clk``     output word offered
-``vtx_ready``      in     1      ``clk``     output word taken when both are high
-``vtx_data``       out    32     ``clk``     vertex word or spy word (section 5)
-``vtx_last``       out    1      ``clk``     last word of the event
-``axi_awvalid``    in     1      ``ctl_clk`` write address valid
-``axi_awready``    out    1      ``ctl_clk`` write address ready
-``axi_awaddr``     in     12     ``ctl_clk`` write byte address
-``axi_wvalid``     in     1      ``ctl_clk`` write data valid
-``axi_wready``     out    1      ``ctl_clk`` write data ready
-``axi_wdata``      in     32     ``ctl_clk`` write data
-``axi_wstrb``      in     4      ``ctl_clk`` write byte strobes
-``axi_bvalid``     out    1      ``ctl_clk`` write response valid
-``axi_bready``     in     1      ``ctl_clk`` write response ready
-``axi_bresp``      out    2      ``ctl_clk`` write response, always OKAY (0)
-``axi_arvalid``    in     1      ``ctl_clk`` read address valid
-``axi_arready``    out    1      ``ctl_clk`` read address ready
-``axi_araddr``     in     12     ``ctl_clk`` read byte address
-``axi_rvalid``     out    1      ``ctl_clk`` read data valid
-``axi_rready``     in     1      ``ctl_clk`` read data ready
-``axi_rdata``      out    32     ``ctl_clk`` read data
-``axi_rresp``      out    2      ``ctl_clk`` read response, always OKAY (0)
-``scan_en``        in     1      --          scan shift enable, 0 in the functional mode
-``scan_mode``      in     1      --          scan test mode, 0 in the functional mode
-``scan_in``        in     16     --          scan chain inputs
-``scan_out``       out    16     --          scan chain outputs
-=================  =====  =====  ==========  =============================================
+=================  =====  =====  ===========  =============================================
+Port               Dir    Width  Clock        Function
+=================  =====  =====  ===========  =============================================
+``clk``            in     1      --           core clock, 1.12 GHz (892.8 ps)
+``ctl_clk``        in     1      --           control clock, ``clk`` divided by two
+``rst_n``          in     1      --           core reset, active low, asynchronous assertion
+``ctl_rst_n``      in     1      --           control reset, active low, asynchronous assertion
+``trk_valid``      in     1      ``clk``      track beat offered
+``trk_ready``      out    1      ``clk``      track beat accepted when both are high
+``trk_data``       in     96     ``clk``      track parameters (section 3.1)
+``trk_eoe``        in     1      ``clk``      end-of-event marker beat
+``vtx_valid``      out    1      ``clk``      output word offered
+``vtx_ready``      in     1      ``clk``      output word taken when both are high
+``vtx_data``       out    32     ``clk``      vertex word or spy word (section 5)
+``vtx_last``       out    1      ``clk``      last word of the event
+``axi_awvalid``    in     1      ``ctl_clk``  write address valid
+``axi_awready``    out    1      ``ctl_clk``  write address ready
+``axi_awaddr``     in     12     ``ctl_clk``  write byte address
+``axi_wvalid``     in     1      ``ctl_clk``  write data valid
+``axi_wready``     out    1      ``ctl_clk``  write data ready
+``axi_wdata``      in     32     ``ctl_clk``  write data
+``axi_wstrb``      in     4      ``ctl_clk``  write byte strobes
+``axi_bvalid``     out    1      ``ctl_clk``  write response valid
+``axi_bready``     in     1      ``ctl_clk``  write response ready
+``axi_bresp``      out    2      ``ctl_clk``  write response, always OKAY (0)
+``axi_arvalid``    in     1      ``ctl_clk``  read address valid
+``axi_arready``    out    1      ``ctl_clk``  read address ready
+``axi_araddr``     in     12     ``ctl_clk``  read byte address
+``axi_rvalid``     out    1      ``ctl_clk``  read data valid
+``axi_rready``     in     1      ``ctl_clk``  read data ready
+``axi_rdata``      out    32     ``ctl_clk``  read data
+``axi_rresp``      out    2      ``ctl_clk``  read response, always OKAY (0)
+``scan_en``        in     1      --           scan shift enable, 0 in the functional mode
+``scan_mode``      in     1      --           scan test mode, 0 in the functional mode
+``scan_in``        in     16     --           scan chain inputs
+``scan_out``       out    16     --           scan chain outputs
+=================  =====  =====  ===========  =============================================
 
 Every handshake follows the AXI rules: a transfer happens at a rising edge
 of the port's clock at which valid and ready are both high, and a valid
@@ -65,7 +65,7 @@ specified.
 Clocks and resets
 =================
 
-``ctl_clk`` rises on every second rising edge of ``clk``. Chip integration
+``ctl_clk`` rises on every        second rising edge of ``clk``. Chip integration
 must deliver each ``ctl_clk`` edge within 40 ps of the coinciding ``clk``
 edge at the pins.
 
@@ -131,7 +131,7 @@ nominally 1/r) and ``C[r]`` (the tan lambda term, nominally r), each scaled
 by 2^16. All divisions below are by powers of two and round toward minus
 infinity (an arithmetic right shift), so every result is exact in integers.
 
-.. code-block:: none
+.. code-block:: text
 
    term_k  = floor(kappa * A[r] / 65536)
    term_d  = floor(d0    * B[r] / 65536)
@@ -261,7 +261,7 @@ Register                 Addr   Type  Fields
 ``VOTE_COUNT``           0x048  ro    votes written into the histogram
 ``DROP_COUNT``           0x04C  ro    points outside the sector
 ``STALL_COUNT``          0x050  ro    lane cycles lost to a bank conflict
-``FILL_LAST``            0x054  ro    fill time of the last event, in ``clk`` cycles
+``FILL_LAST``            0x054  ro    fill         time of the last event, in ``clk`` cycles
 ``FILL_MAX``             0x058  ro    longest fill time since reset
 ``RADIUS_KD[r]``         0x100  rw    [15:0] ``A[r]``; [31:16] ``B[r]``;
                          + 4r         for r = 0 to 31
@@ -269,7 +269,7 @@ Register                 Addr   Type  Fields
                          + 4r
 =======================  =====  ====  ===============================================
 
-``STALL_COUNT`` adds, in each ``clk`` cycle, the number of lanes that hold
+``STALL_COUNT`` adds, in each         ``clk`` cycle, the number of lanes that hold
 a vote that the arbiter does not take in that cycle. Its value depends on
 the arbitration and is not predicted by the reference model.
 

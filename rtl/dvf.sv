@@ -57,6 +57,7 @@ module dvf #(
     // Reset synchronizers
     // ------------------------------------------------------------------------
     logic core_rst_n;
+    logic core_rst_ctl_n;
     logic ctl_rst_sync_n;
 
     dvf_reset_sync u_core_rst (
@@ -64,6 +65,16 @@ module dvf #(
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
         .rst_out_n (core_rst_n)
+    );
+
+    // The AXI readies must fall with a core reset. Taking it through a
+    // ctl_clk synchronizer keeps the 700 ps AXI output budget clear of
+    // clk-launched paths.
+    dvf_reset_sync u_core_rst_ctl (
+        .clk       (ctl_clk),
+        .rst_in_n  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (core_rst_ctl_n)
     );
 
     dvf_reset_sync u_ctl_rst (
@@ -108,7 +119,7 @@ module dvf #(
     dvf_axi_slave u_axi (
         .ctl_clk     (ctl_clk),
         .ctl_rst_n   (ctl_rst_sync_n),
-        .core_rst_n  (core_rst_n),
+        .core_rst_n  (core_rst_ctl_n),
         .axi_awvalid (axi_awvalid),
         .axi_awready (axi_awready),
         .axi_awaddr  (axi_awaddr),

@@ -1,0 +1,162 @@
+==================================================
+KLODZKO-DVF displaced-vertex finder: design review
+==================================================
+
+.. sectnum::
+
+The design plan was reviewed before any design work, against the
+specification alone. Concrete cases were worked through it step by step
+and its budgets were recomputed, and only faults that could be shown with
+a failing case were kept. The plan was then corrected.
+
+Findings
+========
+
+Each finding is listed below with its fix and the test or run that covers
+it. A covering test marked planned is not written yet, and the table is
+updated as each one lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank 0 gets a vote for bin (z 1, ring 6, phi 4) and, two slots
+       later, one for (z 1, ring 6, phi 6), bytes 2 and 3 of word 26. With
+       masked byte writes the second vote reads word 26 at the edge where
+       the first one's write lands, which the macro leaves undefined, and
+       no same-bin bypass matches, so a wrong count is written back.
+     - serious
+     - Whole words are written and bypassed. The word select takes the
+       SRAM word or the word written one or two slots earlier, and the
+       bank drops the read enable when its read meets a write of the same
+       word.
+     - Bench runs ``test=r1`` and ``test=spy``, with votes on one word at
+       distances 1, 2 and 3, same and different bytes, compared bin by
+       bin in spy mode. The macro model's collision error is active in
+       every run. (planned)
+   * - R2
+     - ``ctl_rst_n`` falls 100 ps after a ``ctl_clk`` edge. With
+       synchronous resets the AXI ready outputs stay high until the next
+       edge, where the master completes a write that the reset discards,
+       and ``axi_bvalid`` never follows. The track port likewise takes a
+       beat at the first edge of a core reset.
+     - serious
+     - Every ready and valid output is its register ANDed with the
+       domain's synchronized reset, which falls at once.
+     - Bench run ``test=resets``, with each reset asserted just before an
+       edge while a transfer is offered on every port, and nothing
+       accepted (planned). The four-state check after reset (planned).
+   * - R3
+     - ``ctl_rst_n`` is pulsed after track 20 of a 48-track event.
+       ``CTRL.enable`` clears and ``trk_ready`` falls, so the rest of the
+       event and its end-of-event beat never enter and no list appears. In
+       spy mode the reset clears ``CTRL.spy`` during a dump, which then
+       ends without ``vtx_last``.
+     - serious
+     - The ingress samples ``CTRL.enable`` only between events. The event
+       controller takes its own copies of ``CTRL.spy`` and ``THRESHOLD``
+       at each copy swap. The event in flight completes with a well-formed
+       list and unspecified counts.
+     - Bench run ``test=resets``, with a control reset after track 20 of
+       a 48-track event and another during a spy dump, checking the
+       framing and that the events after reprogramming are exact.
+       (planned)
+   * - R4
+     - The ranker's unit clock gate has an enable register that is unknown
+       at power-up. If the gate is closed at the first reset edge, the
+       registers behind it never see the reset, and ``vtx_valid`` is
+       unknown or sends a phantom list.
+     - moderate
+     - The enable of every clock gate instantiated through the wrapper is
+       forced on while its domain is in reset.
+     - The four-state check after reset, with no control output unknown.
+       (planned)
+   * - R5
+     - The chip's divider brings ``ctl_clk`` to its pin about 30 ps after
+       ``clk``. A ``clk`` to ``ctl_clk`` path with 20 ps of hold slack in
+       block sign-off then fails hold in the chip, and the hard macro's
+       Liberty model hides it.
+     - serious
+     - Integration must deliver the two clocks within 40 ps of each other
+       at the pins. The constraints add that offset as uncertainty
+       between the clocks for setup and hold in both modes, and the
+       ``ctl_clk`` tree is balanced to the ``clk`` tree.
+     - Sign-off timing with the added uncertainty in both modes
+       (``constraints/dvf_func.sdc``, ``constraints/dvf_shift.sdc``), and
+       the insertion-delay script reporting the difference between the
+       trees. (planned)
+   * - R6
+     - The reserved M7 tracks were obstructed in the hand-off LEF as well.
+       The chip's router then sees all of them, about 790, blocked over the
+       block and cannot route the inter-sector buses across it.
+     - serious
+     - Routing blockages on the reserved tracks stand in the block's own
+       database only. The hand-off LEF obstructs M7 over the whole block
+       except the reserved tracks.
+     - The layer script, checking the routed wires against the
+       reservation and the LEF's open M7 tracks against the same list
+       (planned). The floorplan check in CI, for the M7 blockages
+       (planned).
+   * - R7
+     - ``vtx_ready`` taken only into a register cannot stop the output
+       register in time. A word is then sent twice, or lost if the egress
+       advances early, or the port runs at half rate. ``axi_rready`` and
+       ``axi_bready`` duplicate responses in the same way.
+     - moderate
+     - Each incoming ready drives its output register's load enable
+       through one gate, with a two-entry skid buffer behind that
+       register.
+     - Bench runs ``test=random`` and ``test=axi``, with random stalls on
+       both streams and on the AXI response channels, checking that every
+       word and response arrives exactly once. (planned)
+   * - R8
+     - Two bank pairs take about 62 um, more than the middle third of a
+       151 um core. Clock and reset pins at the middle of the south edge
+       land on the backs of the south macros, at least 30 um from any
+       row.
+     - moderate
+     - The bank region is about 62 um wide and the western region about
+       45 um. The clock and reset pins stand on the south edge just west
+       of the south bank pairs, beside the AXI slave.
+     - The floorplan check in CI (pin sides, macro placement, keep-outs)
+       and the placed layout picture. (planned)
+   * - R9
+     - The kit's macro Liberty charges 4 x 1.345 pJ per cycle, about
+       6 mW per macro at 1.12 GHz, and sign-off adds the specified 2.5 mW
+       on top. The eight macros then draw about 68 mW against the 20 mW
+       that the specification assumes.
+     - moderate
+     - Power and drop use a run-time copy of the macro Liberty without its
+       power tables, so the specified 2.5 mW is the only macro power. The
+       figure is marked as an estimate.
+     - Sign-off power and drop runs, with the macro power equal to
+       8 x 2.5 mW. (planned until routing)
+   * - R10
+     - Fill counted from the first accepted track includes about 47
+       cycles that a back-to-back event waits in the ingress FIFO, which
+       leaves little margin to 672 cycles at three lanes. Choosing
+       ``LANES`` by fill margin instead of cell count was proposed as
+       well.
+     - moderate
+     - Fill is counted from the event's first dispatch into a lane, and
+       the mean event interval is reported too. ``LANES`` stays the
+       sizing parameter, set nearest the planned size within 3 to 5 where
+       the longest fill stays under 672 cycles. A fifth lane adds
+       throughput margin, so it serves the function and is not padding.
+     - Bench run ``test=workload``, printing ``FIGURE fill_cycles``, held
+       to 672 by the sign-off goal ``bench_fill_cycles``, and
+       ``FIGURE event_cycles``. (planned)
+
+Other corrections
+=================
+
+The plan's figure for an adversarial event was corrected without a
+finding number. Each lane steps the rings in order, so its points
+alternate ring parity and such an event can load at most two banks. It
+takes about 768 cycles rather than 1,536.

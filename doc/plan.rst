@@ -1,0 +1,548 @@
+================================================
+KLODZKO-DVF displaced-vertex finder: design plan
+================================================
+
+.. sectnum::
+
+Design overview
+===============
+
+The block ``dvf`` finds displaced vertices for one azimuthal sector of a
+Level-1 track trigger. Each track from the track finder is stepped over 32
+programmed radii, and every point votes into one bin of a 32 ring x 32 phi
+x 4 z histogram of 8-bit saturating counts. When an event ends, the
+histogram is scanned for local maxima and the eight highest are sent out.
+Two copies of the histogram alternate, so one event fills while the
+previous one is scanned and cleared.
+
+What the block does at its ports and registers is specified in
+*KLODZKO-DVF displaced-vertex finder: interface*, called the interface
+specification below. This document specifies how the block is built.
+
+The block is one flat ASAP7 hard macro. The top module, the hard macro and
+the single sign-off level are all named ``dvf``. The block runs at
+1.12 GHz (892.8 ps) at the SS corner (0.63 V, 100 C), with hold also
+closed at FF. It contains eight ``fakeregfile_128x64`` two-port SRAMs and
+a planned 50,000 placed standard cells.
+
+Data flows from west to east. The track ingress takes tracks at the west
+pins and hands them in arrival order to ``LANES`` rasterizer lanes (4
+planned, 3 to 5 allowed), each of which produces one point per cycle. The
+bank arbiter grants one vote per bank per cycle, and a two-stage crossbar
+carries the votes to four accumulator banks, which update the fill copy
+in a read-modify-write pipeline. At the copy swap the readout scans the
+filled copy, ranks the local maxima, sends the list on the east pins and
+clears the copy behind the scan. The AXI4-Lite slave and the
+configuration registers form the control domain at the south-west corner.
+
+Clocking
+========
+
+``ctl_clk`` is the chip clock generator's divide-by-two of ``clk``,
+delivered on its own pin and rising on every second rising edge of
+``clk``. The two clocks are timed together as synchronous clocks. Signals
+between the domains leave from registers and need no synchronizer, and
+the crossing check lists the pair as related clocks. The clocks in each
+mode are listed in the following table.
+
+=============  =====  =========  ==========================================
+Clock          Mode   Period     Source
+=============  =====  =========  ==========================================
+``clk``        func   892.8 ps   pin, 1.12 GHz
+``ctl_clk``    func   1785.6 ps  pin, 560 MHz, ``clk`` divided by two
+both           shift  5 ns       pins, 200 MHz, ``scan_en`` and
+                                 ``scan_mode`` held at 1
+=============  =====  =========  ==========================================
+
+In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0. The
+constraints are kept by mode in ``constraints/dvf_func.sdc`` and
+``constraints/dvf_shift.sdc``.
+
+Chip integration must deliver each ``ctl_clk`` edge within 40 ps of the
+coinciding ``clk`` edge at the pins. That offset is added as uncertainty
+between the two clocks, for setup and hold, in both modes. The resulting
+uncertainties are given below.
+
+=================================  =====  =====
+Paths                              Setup  Hold
+=================================  =====  =====
+within ``clk`` or ``ctl_clk``      25 ps  10 ps
+between ``clk`` and ``ctl_clk``    65 ps  50 ps
+=================================  =====  =====
+
+A path between the domains is captured one ``clk`` period after its
+launch at worst, so it has 892.8 - 65 = 827.8 ps.
+
+The clock trees have the following structure:
+
+- The ``clk`` tree is built with bounded skew. Registers on port paths are
+  kept close to the mean clock arrival, from which the port budgets count
+  (section 6.1).
+- The SRAM clock pins (``rclk``, ``wclk``) are tapped about 60 ps ahead of
+  their bank's registers. This gives the read path that time and covers
+  most of the 50 ps hold at the macro inputs, which would otherwise need
+  several hold buffers on each address, data and enable input.
+- The ``ctl_clk`` tree is balanced to the ``clk`` tree within the 40 ps
+  offset.
+- Whole units (each lane, the scanner, the ranker) have their own clock
+  gate, instantiated through ``dvf_clock_gate`` (``ICGx1_ASAP7_75t_L``).
+  Elsewhere synthesis infers clock gates from register enables. Every
+  clock gate has its test enable on ``scan_en``.
+
+Resets
+======
+
+Each clock domain has its own reset, and either can be asserted while the
+other domain runs. The port-visible effect is specified in the interface
+specification, section 2. The effect inside the block is given in the
+following table.
+
+=============  ==============  ========================================  ===========================
+Reset          Synchronizer    Logic reset                               Logic kept
+=============  ==============  ========================================  ===========================
+``rst_n``      ``u_core_rst``  ingress, lanes, arbiter, bank pipelines,  configuration registers,
+               on ``clk``,     event controller, readout, counters,      AXI slave
+               a copy on       AXI readies
+               ``ctl_clk``
+``ctl_rst_n``  ``u_ctl_rst``   AXI slave, configuration registers        all ``clk`` logic, both
+               on ``ctl_clk``  (``CTRL.enable`` clears)                  histogram copies, counters
+=============  ==============  ========================================  ===========================
+
+After ``rst_n`` is released, the event controller writes zero to both
+copies of every bank for 128 cycles, because the SRAM contents are
+unknown. ``trk_ready`` stays low until that clear ends. While the core is
+in reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are held
+low as well. After ``ctl_rst_n``, the event in flight still completes. The ingress
+samples ``CTRL.enable`` only between events, and the event controller
+takes its own copies of ``CTRL.spy`` and ``THRESHOLD`` at each copy swap.
+
+The reset scheme follows these rules:
+
+- Each reset pin is asserted asynchronously and released through a
+  two-flop synchronizer (``dvf_reset_sync``) of its own clock. In test mode
+  (``scan_mode`` at 1) the synchronizer passes its pin straight through.
+- Every other register uses a synchronous reset or none, because no ASAP7
+  scan flop has an asynchronous reset.
+- A ready or valid output with a plain synchronous reset would stay high
+  through the first edge after the reset asserts. Every ready and valid
+  output is therefore its register ANDed with the domain's synchronized
+  reset, which falls at once.
+- The enable of every clock gate instantiated through ``dvf_clock_gate`` is
+  forced on while its domain is in reset, so the registers behind it see
+  the reset edges.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+The units are listed below with their first estimate of synthesized
+cells. Scanner, ranker and egress are grouped under ``dvf_readout``. The
+SRAMs, clock gates and reset synchronizers sit behind the wrappers
+``dvf_sram_2p``, ``dvf_clock_gate`` and ``dvf_reset_sync``.
+
+==================  ====================  ==========  ==============================================
+Unit                Module                Cells       Function
+==================  ====================  ==========  ==============================================
+Track ingress       ``dvf_ingress``       700         input register, 4-entry FIFO, dispatch in
+                                                      arrival order, end-of-event barrier
+Rasterizer lane     ``dvf_lane``          2,700 each  radius stepping, constant select, three
+                                                      multiplies, binning, sector test, output
+                                                      register
+Radius table        ``dvf_radius_table``  2,200       constants of 32 radii, binning, threshold,
+                                                      ``CTRL`` (control domain)
+Bank arbiter        ``dvf_arbiter``       1,400       round-robin grant, two-stage crossbar
+Accumulator bank    ``dvf_bank``          1,100 each  two SRAM copies, update pipeline, clear
+Peak scanner        ``dvf_scanner``       6,500       tile read, line buffer, local maxima
+Peak ranker         ``dvf_ranker``        2,500       four partial top-eight lists and merge
+Vertex egress       ``dvf_egress``        900         output register, list framing, spy words
+Event controller    ``dvf_event_ctrl``    450         copy swap, initial clear, fill time
+AXI and counters    ``dvf_axi_slave``     1,500       AXI4-Lite, register decode, counters
+                    ``dvf_counters``
+==================  ====================  ==========  ==============================================
+
+Vote path
+---------
+
+A vote passes the stages below. Each row is one register stage.
+
+=====  ==========  ==========================================================
+Stage  Unit        Operation
+=====  ==========  ==========================================================
+L1     lane        radius step, 32:1 select of ``A[r]``, ``B[r]``, ``C[r]``
+L2     lane        three 16 x 16 multiplies
+L3     lane        floor shifts, sums, binning, sector test
+L4     lane        two-entry output register, presents the vote
+X1     crossbar    granted vote registered beside the lanes
+X2     crossbar    vote registered at its bank
+A      bank        vote registered, read address to the fill copy, address
+                   compares with the votes in B and C
+B      bank        read word arrives, word select, byte select, saturating
+                   increment, byte merge
+C      bank        whole word written to the fill copy
+D      bank        word and address written one cycle earlier
+=====  ==========  ==========================================================
+
+The arbiter sits beside the lanes. It decodes the bank of every presented
+vote as {ring[0], phi[0]} and grants one vote per bank per cycle in
+round-robin order, and the losing lanes wait. The grant loads only the
+lanes' two-entry output registers, so the advance of each lane pipeline
+is itself registered. The crossbar carries the word address
+{ring[4:1], z, phi[4]} and the byte lane phi[3:1].
+
+The compares against the votes in B and C are made in stage A and
+registered. In stage B the word select takes the SRAM word, the word in C
+(one slot earlier) or the word in D (two slots earlier), the most recent
+match winning. The one-cycle loop is therefore C, 3:1 word select, 8:1
+byte select, 8-bit saturating increment, byte merge, C.
+
+A vote two slots behind another on the same word would read that word at
+the edge where it is written, which the macro leaves undefined. The bank
+drops the read enable in that case and takes the word from D. Whole words
+are written with every mask bit set, so votes on different bins of one
+word need no stall.
+
+Readout
+-------
+
+The scanner reads one word from each bank per cycle, 256 bits in all. The
+word address is {k, z, h}, where k is ring[4:1] and h is phi[4], and the
+scan walks z slowest, then k, then h, in 128 reads. One address gives a
+tile of rings 2k and 2k + 1 by phi 16h to 16h + 15 in one z slice. Bin
+(ring 2k + r0, phi 16h + 2j + p0) is byte j of bank 2 r0 + p0. The read
+data is registered in the bank and reaches the scanner two cycles after
+the read. Zero is written behind the read, never to an address at the
+edge where it is read.
+
+Because z is the slowest index, the line buffer holds one slice only,
+about three rings of 32 counts. A ring pair is evaluated once the rings on
+both sides of it are present. The local-maximum and threshold tests of the
+interface specification, section 4.1, are made for 32 bins per cycle
+against the per-event threshold. Two adjacent bins are never both
+vertices, so a tile yields at most eight candidates.
+
+The ranker keeps four partial top-eight lists that take the candidates in
+turn, so that no one-cycle loop holds more than one compare-and-swap
+level. The lists are merged once the scan ends, with ties going to the
+lower bin index.
+
+The egress output register sits beside the east pins. ``vtx_ready`` drives
+its load enable through one gate, with a two-entry skid buffer behind it,
+so each word is sent exactly once at full rate. The egress adds the event
+number, the no-vertex flag and ``vtx_last``. In spy mode the serializer
+sends the 1024 words of the interface specification, section 5.2. It
+holds the two tiles of a ring pair and sends their 64 counts in bin-index
+order, and the scan waits for the output.
+
+Event control
+-------------
+
+The ingress reports the end of an event once all its tracks are
+dispatched and every lane, the arbiter and the banks are idle. When that
+event is done and the readout is idle, the event controller swaps the
+copies at one edge. It flips the fill copy, starts the scan, takes the
+event's copies of ``CTRL.spy``, ``THRESHOLD`` and the event number, and
+opens the new fill copy. The fill time is counted from the event's first
+dispatch into a lane to its last histogram write.
+
+Memories
+========
+
+Eight ``fakeregfile_128x64`` macros hold the histogram, two copies per
+bank, each behind the wrapper ``dvf_sram_2p``. Both ports are clocked by
+``clk``. The macro figures used in this plan are listed below.
+
+=========================  ================================================
+Item                       Value
+=========================  ================================================
+Size                       8.36 x 33.6 um
+Pins                       signal pins on M4 along the left edge, M4 power straps
+Liberty corners            typical only
+Clock to read data         218 ps, 240 ps with the 10% derate
+Setup and hold             50 ps
+=========================  ================================================
+
+The read port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) samples
+its address at an edge and gives the word during the next cycle. The write
+port (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``) has its mask
+``wmask_in`` tied to all ones. Sign-off adds the 10% derate because the
+Liberty model is typical only, and every figure that rests on this model
+is an estimate.
+
+The kit ships no usable simulation model, so the project's own model
+(``sim/fakeregfile_128x64.sv``) has exactly the LEF's pins. It raises an
+error when a read and a write of one address meet at one edge, and when an
+address or enable is unknown at an edge.
+
+Main sizes and margins
+======================
+
+Port budgets
+------------
+
+Every data and valid input is captured in a register beside its pin, and
+every output comes from one. The budget inside the block counts from the
+mean clock arrival at the registers and applies to both directions of
+each interface. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every
+output drives 4 fF.
+
+=============================  ===========  ===================  ========
+Ports                          Clock        Sum                  Inside
+=============================  ===========  ===================  ========
+``trk_*``, west                ``clk``      892.8 - 400 - 25     468 ps
+``vtx_*``, east                ``clk``      892.8 - 490 - 25     378 ps
+``axi_*``, south               ``ctl_clk``  1785.6 - 700 - 25    1060 ps
+=============================  ===========  ===================  ========
+
+For ``vtx_ready``, ``axi_bready`` and ``axi_rready`` the budget covers one
+gate and the load enables of the output register and its skid buffer. The gate of
+``axi_awready``, ``axi_wready`` and ``axi_arready`` by the core reset
+takes ``rst_n`` through a second synchronizer on ``ctl_clk``
+(``u_core_rst_ctl``). A gate by the ``clk`` synchronizer would leave only
+892.8 - 700 - 65 = 128 ps, because a ``clk`` launch can come half a
+``ctl_clk`` period before the capturing edge.
+
+Update loop
+-----------
+
+The update loop in stage B starts at the SRAM output. Its budget is
+derived below without the 60 ps early tap of the SRAM clock, which is
+kept as margin.
+
+========================================  ========  =========
+Step                                      ps        Remaining
+========================================  ========  =========
+core period                                         892.8
+setup uncertainty                         -25.0     867.8
+on-chip variation, 5% of the period       -44.6     823.2
+macro clock to data, 218 + 10%            -239.8    583.4
+register setup, scan flop at SS           -30       553
+========================================  ========  =========
+
+About 550 ps are left for the wire, the word select, the byte select, the
+increment and the merge. The register-to-register loop without the SRAM
+has the whole period less the uncertainty and variation.
+
+Fill time
+---------
+
+A 48-track event makes 48 x 32 = 1,536 votes. The event period is 24
+bunch crossings at 40 MHz, and one crossing (25 ns) is 28 ``clk`` cycles,
+so the target is 24 x 28 = 672 cycles. The estimates are given below. The
+planning figures come from a statistical model of random 48-track events
+with curvature and impact-parameter spread and a plain stall-on-conflict
+arbiter.
+
+=======  ===================  ===================  =======================
+LANES    No conflict          Planning model       Event interval,
+                                                   fill + 15 barrier
+=======  ===================  ===================  =======================
+3        1,536 / 3 = 512      560 to 580           575 to 595
+4        1,536 / 4 = 384      465 mean, 495 worst  510 worst
+5        1,536 / 5 = 307      not modelled
+=======  ===================  ===================  =======================
+
+The end-of-event barrier adds the pipeline depth, about 15 cycles, to the
+interval but not to the fill time. An adversarial event that loads only
+two banks takes about 1,536 / 2 = 768 cycles. It stalls the input, and its
+results stay exact. Two banks is the worst case, because each lane steps
+the rings in order, so its points alternate ring parity. The scan and
+clear take 128 cycles, and the ranker merge and output about 20 more, all
+under the next event's fill.
+
+Cell count
+----------
+
+The units sum to about 31,350 cells at four lanes. Placement repair, hold
+buffers and the clock tree are expected to add about 30%, which gives
+about 40,800 placed cells. Each lane adds about 2,700 x 1.3 = 3,500 placed
+cells. After the first synthesis ``LANES`` is set within 3 to 5 to come
+nearest the planned 50,000 placed cells, provided the longest fill stays
+under 672 cycles. If the count stays far from 50,000, the planned size is
+corrected, and no logic is added to reach it.
+
+Outline
+-------
+
+The core is a 3:2 rectangle, wider than tall, at 54% starting utilization
+of cells and macros together. It is derived as follows.
+
+=============================================  ===========
+Quantity                                       Value
+=============================================  ===========
+standard cells, planned size                   6,000 um2
+macros, 8 x 8.36 x 33.6                        2,247 um2
+cells and macros                               8,247 um2
+core area, 8,247 / 0.54                        15,272 um2
+core height, (15,272 / 1.5) ^ 0.5              100.9 um
+core width, 1.5 x 100.9                        151.4 um
+=============================================  ===========
+
+The core is therefore about 151 x 101 um. This figure is replaced by the
+synthesized area of the frozen RTL at RTL freeze.
+
+Floorplan
+=========
+
+Regions
+-------
+
+The floorplan follows the west-to-east data flow. The regions are given
+below for the 151 x 101 um core.
+
+=================  ==============  ===============================================
+Region             Size (um)       Contents
+=================  ==============  ===============================================
+west               45 x 101        ingress, lanes and arbiter, with the radius
+                                   table and AXI slave at the south-west
+north bank pairs   62 x 33.6       two banks, flush with the north edge
+middle band        62 x 34         scanner and line buffer
+south bank pairs   62 x 33.6       two banks, flush with the south edge
+east               44 x 101        ranker and vertex egress
+=================  ==============  ===============================================
+
+Each bank's two macros stand side by side, one of them mirrored, with
+their pin edges facing a shared channel of about 14 um. The channel holds
+the bank's update pipeline and the hold buffers, so a bank pair is about
+8.4 + 14 + 8.4 = 31 um wide. The macros are flush with the core edge, so
+no short rows form beside them.
+
+Pins
+----
+
+The pins are placed as follows.
+
+======================  ======  ================================================  ====
+Ports                   Edge    Position                                          Pins
+======================  ======  ================================================  ====
+``trk_*``               west    beside the ingress                                99
+``vtx_*``               east    beside the egress                                 35
+``axi_*``               south   below the AXI slave at the south-west             106
+clocks and resets       south   just west of the south bank pairs                 4
+``scan_*``              north   clear of the north bank pairs                     34
+======================  ======  ================================================  ====
+
+Routing layers
+--------------
+
+Signal routing uses M2 to M7. M1 carries only cell pins and rails, and M8
+and M9 carry power. The crossbar and the scanner buses run on M4 to M6 and
+on the M7 tracks that stay free.
+
+Every third M7 track over the whole block is kept for the chip's
+inter-sector buses. At the 64 nm M7 pitch this is about 790 tracks across
+the core. In the block's own database these tracks carry routing
+blockages. The hand-off LEF obstructs M7 over the whole block except the
+reserved tracks, so the chip's router can use exactly those tracks.
+
+Power grid
+----------
+
+The power grid has M1 and M2 rails along the rows, M5 and M6 straps, and
+an M8 and M9 mesh that carries the block's power pins. The via stacks
+from M6 to M8 avoid the reserved M7 tracks. The M4 straps of each macro
+are joined by M5 straps.
+
+Power and IR drop
+=================
+
+Static IR drop must stay within 3% per rail. The block is one level, so
+the whole figure applies to it. Power is computed with the activity of the
+sustained testbench run.
+
+The specification assumes 2.5 mW per SRAM at full rate, 20 mW for the
+eight. The kit's macro Liberty charges 4 x 1.345 pJ per cycle from its
+placeholder power tables, about 6.0 mW per macro at 1.12 GHz. Power and
+drop are therefore computed with a run-time copy of the macro Liberty
+without its power tables, and the specification's 2.5 mW is the only macro
+power. Every power and drop figure is an estimate for that reason.
+
+Verification and sign-off
+=========================
+
+Testbench
+---------
+
+The interface specification and a bit-exact reference model come before
+the RTL. The model is written in Python (``model/``) and generates the
+test cases (configuration, tracks, expected vertex words and spy dumps)
+into ``tests/cases/``. The self-checking testbench (``tb/``) is written
+from the interface specification and checks every word. Its runs are
+selected by name (``test=NAME``) and are listed below. All of them
+together take under 40 seconds.
+
+============  =======================================================================
+Run           Stimulus and check
+============  =======================================================================
+``random``    random events and configuration, random stalls on both streams
+``workload``  48-track events back to back, prints ``FIGURE fill_cycles`` (longest
+              fill) and ``FIGURE event_cycles`` (mean interval between copy swaps)
+``spy``       spy mode, every bin of each event compared with the model
+``r1``        votes on one word at distances 1, 2 and 3, same and different bytes,
+              checked bin by bin in spy mode
+``resets``    each reset alone, before an edge with a transfer offered on every
+              port, after track 20 of a 48-track event and during a spy dump,
+              then an access in the first cycle after release
+``axi``       every register, byte strobes, read and write at one edge, random
+              stalls on the response channels
+``corner``    saturation, empty events, plateaus and ties, bins at the plane's
+              edges, points outside the sector
+============  =======================================================================
+
+Every word and response must arrive exactly once. The macro model's
+collision error is active in every run.
+
+Sign-off
+--------
+
+Sign-off is ``signoff run signoff/dvf.toml`` on the one level, in both
+modes at SS, TT and FF. The limits stand in ``signoff/dvf.limits.toml``,
+and a target not yet met stands in ``signoff/pending`` with its figure.
+The goal ``bench_fill_cycles`` holds the workload's fill time to 672
+cycles. CI runs the sign-off groups ``lock``, ``design`` and ``bench``,
+the flow through global placement with an equivalence check of its last
+netlist, the early sign-off on the placed database, and the floorplan
+check.
+
+The project's own scripts cover the targets that the sign-off command
+does not measure. They are listed below.
+
+==============================  ==========================================================
+Script                          Passes when
+==============================  ==========================================================
+scan flush                      a pattern shifted through each of the 16 chains arrives
+four-state check after reset    no control output is unknown after reset
+update-loop timing              every bank loop path closes at 1.12 GHz, with no exception
+fill time                       ``FIGURE fill_cycles`` is reported against 672 cycles
+utilization, skew, insertion    54% at the floorplan, ``ctl_clk`` insertion within 40 ps
+                                of ``clk``, SRAM clock taps early
+SLVT share                      at most 35% of the cells
+M7 reservation                  no routed wire on a reserved track, and the LEF leaves
+                                exactly the reserved tracks open
+floorplan check (CI)            utilization, keep-outs, pin sides, macro orientation,
+                                chains and routing layers
+==============================  ==========================================================
+
+Scan and test
+=============
+
+Every register except the reset synchronizers is on one of 16 scan
+chains of near-equal length, between ``scan_in[15:0]`` and
+``scan_out[15:0]`` on the north edge. Scan flops replace the plain flops
+after synthesis, and the chains are stitched then. A chain holds registers of one clock only, or crosses to the other
+clock through a lockup latch. The reset synchronizer flops keep their
+asynchronous clear, which no ASAP7 scan flop has, so they are left off the
+chains. No chain may end on the first stage of a synchronizer.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable
+of every clock gate through a buffer tree built by the flow. The
+``shift`` mode runs both clocks at 5 ns with ``scan_en`` and ``scan_mode``
+at 1, and the buffer tree and chains are timed in that mode.
+
+RTL freeze
+==========
+
+The RTL and the outline are not yet frozen. At freeze this section gives
+the frozen RTL revision, the chosen ``LANES``, the synthesized area and
+the outline that replaces the estimate of section 6.5.
