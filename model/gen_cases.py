@@ -1,0 +1,532 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench cases from the reference model
+# ============================================================================
+
+import argparse
+import itertools
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dvf_model as dvf
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+KIND_BEAT  = 1
+KIND_WRITE = 2
+KIND_READ  = 3
+KIND_QUIET = 4
+
+# ----------------------------------------------------------------------------
+# Units and radius table
+# ----------------------------------------------------------------------------
+# Track fields are in these units:
+#   phi0    1 mrad
+#   kappa   1/4096 mrad/mm   (full scale 4 /m)
+#   d0      16 um            (full scale 65 mm)
+#   z0      0.25 mm
+#   tanl    1/4096           (full scale 2)
+# With r in mm this gives A[r] = 8 r, B[r] = 2^20 / r and C[r] = 64 r. The
+# inner ring sets the largest B (52429 at 20 mm) and the outer ring the
+# largest A and C (4000 and 32000 at 500 mm), so all fit in 16 bits.
+
+RADII = [20 + (480 * ring + 15) // 31 for ring in range(dvf.RINGS)]
+
+PHI_SHIFT = 4
+Z_SHIFT   = 9
+
+
+def divide_rounded(numerator, denominator):
+    return (2 * numerator + denominator) // (2 * denominator)
+
+
+def nominal_config(radii=RADII, phi_shift=PHI_SHIFT, z_shift=Z_SHIFT):
+    config = dvf.Config()
+    config.kappa_scale = [8 * radius for radius in radii]
+    config.d0_scale = [divide_rounded(1 << 20, radius) for radius in radii]
+    config.tanl_scale = [64 * radius for radius in radii]
+    config.phi_shift = phi_shift
+    config.phi_origin = -(16 << phi_shift)
+    config.z_shift = z_shift
+    config.z_origin = -(2 << z_shift)
+    return config
+
+
+def zero_config():
+    config = nominal_config()
+    config.kappa_scale = [0] * dvf.RINGS
+    config.d0_scale = [0] * dvf.RINGS
+    config.tanl_scale = [0] * dvf.RINGS
+    return config
+
+
+def jittered_config(rng):
+    radii = sorted(radius + rng.randint(-5, 5) for radius in RADII)
+    config = nominal_config(radii, rng.choice((3, 4, 4, 5)), rng.choice((8, 9, 10)))
+
+    def jitter(value):
+        return min(0xFFFF, value * (1000 + rng.randint(-30, 30)) // 1000)
+
+    config.kappa_scale = [jitter(value) for value in config.kappa_scale]
+    config.d0_scale = [jitter(value) for value in config.d0_scale]
+    config.tanl_scale = [jitter(value) for value in config.tanl_scale]
+    config.phi_origin += rng.randint(-3, 3) << config.phi_shift >> 1
+    config.z_origin += rng.randint(-1, 1) << config.z_shift >> 2
+    return config
+
+
+# ----------------------------------------------------------------------------
+# Track sources
+# ----------------------------------------------------------------------------
+def spread(rng, width):
+    return sum(rng.randint(-width, width) for _ in range(3)) // 3
+
+
+def bin_centre(origin, shift, bin_number):
+    return origin + (bin_number << shift) + (1 << shift >> 1)
+
+
+def vertex_tracks(rng, config, count, ring, phi_bin, z_bin):
+    """Tracks that all pass through one (ring, phi, z) point."""
+    phi = bin_centre(config.phi_origin, config.phi_shift, phi_bin)
+    z = bin_centre(config.z_origin, config.z_shift, z_bin)
+    tracks = []
+    while len(tracks) < count:
+        kappa = spread(rng, 5000)
+        opening = spread(rng, 250)
+        d0 = RADII[ring] * opening // 16
+        tanl = spread(rng, 1200)
+        phi0 = phi + ((kappa * config.kappa_scale[ring]) >> 16) + ((d0 * config.d0_scale[ring]) >> 16)
+        z0 = z - ((tanl * config.tanl_scale[ring]) >> 16)
+        track = dvf.Track(kappa, phi0 + rng.randint(-2, 2), d0, z0 + rng.randint(-4, 4), tanl)
+        if all(dvf.fits(getattr(track, name), width) for name, _, width in dvf.TRACK_FIELDS):
+            tracks.append(track)
+    return tracks
+
+
+def prompt_track(rng, config):
+    centre = config.phi_origin + (16 << config.phi_shift)
+    return dvf.Track(
+        kappa=spread(rng, 5000),
+        phi0=centre + rng.randint(-19, 19) * (1 << config.phi_shift),
+        d0=spread(rng, 30),
+        z0=spread(rng, 250),
+        tanl=spread(rng, 1200),
+    )
+
+
+def physics_event(rng, config, size):
+    """About two thirds of the tracks from 2 to 4 displaced vertices."""
+    tracks = []
+    vertices = min(rng.randint(2, 4), size // 4)
+    for _ in range(vertices):
+        count = rng.randint(4, max(4, 2 * size // (3 * vertices)))
+        ring = rng.randint(4, 27)
+        phi_bin = rng.randint(4, 27)
+        tracks += vertex_tracks(rng, config, min(count, size - len(tracks)), ring, phi_bin, rng.randint(1, 2))
+    tracks += [prompt_track(rng, config) for _ in range(size - len(tracks))]
+    rng.shuffle(tracks)
+    return tracks
+
+
+def straight_track(rng, config, phi_bin, z_bin):
+    """A track with no curvature, impact parameter or slope stays in one bin."""
+    phi = config.phi_origin + (phi_bin << config.phi_shift) + rng.randrange(1 << config.phi_shift)
+    z = config.z_origin + (z_bin << config.z_shift) + rng.randrange(1 << config.z_shift)
+    return dvf.Track(0, phi, 0, z, 0)
+
+
+def random_fields(rng, phi0, z0):
+    """Any curvature, impact parameter and slope, for a table of zeros."""
+    return dvf.Track(rng.randint(-16384, 16383), phi0, rng.randint(-4096, 4095), z0, rng.randint(-8192, 8191))
+
+
+# ----------------------------------------------------------------------------
+# Same-word vote distances for the R1 events
+# ----------------------------------------------------------------------------
+# The accumulator holds bin (z, ring, phi) in bank {ring[0], phi[0]}, word
+# {ring[4:1], z, phi[4]} and byte phi[3:1]. The lane timing assumed here is
+# one track dispatched per cycle to the first free lane, one ring per cycle
+# and one vote per bank per cycle, granted by a round-robin pointer. It is
+# used only to choose R1 events whose votes meet on one word. The block may
+# schedule differently, and its counts stay exact either way.
+
+def word_meetings(events, lanes, start, shared, on_every_grant):
+    pointer = [start] * 4
+    meetings = set()
+    for bins in events:
+        pending = list(range(len(bins)))
+        lane_track = [None] * lanes
+        lane_ring = [0] * lanes
+        grants = []
+        cycle = 0
+        while pending or any(track is not None for track in lane_track):
+            requests = {}
+            for lane in range(lanes):
+                if lane_track[lane] is not None:
+                    phi_bin = bins[lane_track[lane]][0]
+                    bank = (lane_ring[lane] & 1) << 1 | (phi_bin & 1)
+                    requests.setdefault(bank, []).append(lane)
+            for bank, requesters in sorted(requests.items()):
+                slot = 0 if shared else bank
+                winner = min(requesters, key=lambda lane: (lane - pointer[slot]) % lanes)
+                if on_every_grant or len(requesters) > 1:
+                    pointer[slot] = (winner + 1) % lanes
+                phi_bin, z_bin = bins[lane_track[winner]]
+                word = (lane_ring[winner] >> 1, z_bin, phi_bin >> 4)
+                grants.append((cycle, bank, word, phi_bin >> 1 & 7))
+                lane_ring[winner] += 1
+                if lane_ring[winner] == dvf.RINGS:
+                    lane_track[winner] = None
+            free = [lane for lane in range(lanes) if lane_track[lane] is None]
+            if pending and free:
+                lane_track[free[0]] = pending.pop(0)
+                lane_ring[free[0]] = 0
+            cycle += 1
+        for first, second in itertools.combinations(grants, 2):
+            distance = second[0] - first[0]
+            if first[1:3] == second[1:3] and 1 <= distance <= 3:
+                meetings.add((distance, first[3] == second[3]))
+    return meetings
+
+
+# Phi bins of the tracks of each R1 event. Bins 4 and 6 share a word and
+# differ in phi[3:1] only, and bin 5 lies in the other bank of the same ring.
+R1_EVENTS = [
+    (4, 4),
+    (4, 6),
+    (4, 5, 6),
+    (4, 4, 6),
+    (4, 5, 4, 6),
+    (4, 4, 4, 4),
+]
+
+# Each event is moved to its own word address by a phi offset and a z bin.
+R1_PLACES = [(0, 1), (16, 2), (0, 0), (16, 3), (0, 2), (16, 1)]
+
+
+def r1_bins(number):
+    phi_offset, z_bin = R1_PLACES[number]
+    return [(phi_bin + phi_offset, z_bin) for phi_bin in R1_EVENTS[number]]
+
+
+def check_r1_events():
+    events = [r1_bins(number) for number in range(len(R1_EVENTS))]
+    for lanes in (3, 4, 5):
+        # At three lanes a pointer that moves on every grant keeps each lane
+        # within two cycles of the next, so distance 3 is not required there.
+        distances = (1, 2) if lanes == 3 else (1, 2, 3)
+        wanted = {(distance, same) for distance in distances for same in (True, False)}
+        for start in range(lanes):
+            for shared in (False, True):
+                for on_every_grant in (False, True):
+                    missing = wanted - word_meetings(events, lanes, start, shared, on_every_grant)
+                    if missing:
+                        raise AssertionError(f"R1 events miss {sorted(missing)} at {lanes} lanes")
+
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.finder = dvf.Finder()
+        self.records = []
+        self.words = []
+
+    def write(self, address, data):
+        self.finder.write(address, data)
+        self.records.append(KIND_WRITE << 76 | address << 32 | data)
+
+    def check(self, address):
+        value = self.finder.read(address)
+        self.records.append(KIND_READ << 76 | address << 32 | value)
+
+    def quiet(self):
+        self.records.append(KIND_QUIET << 76)
+
+    def configure(self, config):
+        for address, value in config.register_values():
+            self.write(address, value)
+
+    def control(self, spy=False):
+        self.write(dvf.CTRL, dvf.CTRL_ENABLE | (dvf.CTRL_SPY if spy else 0))
+
+    def track(self, track):
+        data = dvf.pack_track(track)
+        self.finder.beat(data, eoe=False)
+        self.records.append(KIND_BEAT << 76 | data)
+
+    def end_event(self):
+        junk = self.rng.getrandbits(66)
+        self.words += self.finder.beat(junk, eoe=True)
+        self.records.append(KIND_BEAT << 76 | 1 << 66 | junk)
+
+    def event(self, tracks):
+        for track in tracks:
+            self.track(track)
+        self.end_event()
+
+    def check_counters(self):
+        for address in (dvf.EVENT_COUNT, dvf.TRACK_COUNT, dvf.VOTE_COUNT, dvf.DROP_COUNT):
+            self.check(address)
+
+    def save(self, directory):
+        stimulus = [f"{len(self.records):020x}"] + [f"{record:020x}" for record in self.records]
+        expected = [f"{len(self.words):09x}"] + [f"{word:09x}" for word in self.words]
+        (directory / f"{self.name}.stim.hex").write_text("\n".join(stimulus) + "\n")
+        (directory / f"{self.name}.expect.hex").write_text("\n".join(expected) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_random():
+    case = Case("random", 101)
+    rng = case.rng
+    config = jittered_config(rng)
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+
+    for number in range(20):
+        if number == 10:
+            config = jittered_config(rng)
+            case.configure(config)
+            case.check(dvf.PHI_BINNING)
+            case.check(dvf.Z_BINNING)
+        if number % 2 == 0:
+            case.write(dvf.THRESHOLD, rng.choice((0, 1, 2, 2, 3, 3, 4, 6, 9)))
+
+        size = {7: 40, 13: 0}.get(number, rng.randint(0, 48))
+        tracks = physics_event(rng, config, size)
+
+        # A threshold written before the end-of-event beat applies to the event.
+        if number == 7:
+            case.write(dvf.THRESHOLD, 12)
+            for track in tracks[:size // 2]:
+                case.track(track)
+            case.write(dvf.THRESHOLD, 3)
+            for track in tracks[size // 2:]:
+                case.track(track)
+            case.end_event()
+        else:
+            case.event(tracks)
+
+        if number == 12:
+            case.check_counters()
+
+    case.check_counters()
+    return case
+
+
+def case_workload():
+    case = Case("workload", 202)
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+    for _ in range(24):
+        case.event(physics_event(case.rng, config, 48))
+    case.check_counters()
+    return case
+
+
+def r1_event(case, number):
+    config = case.finder.config()
+    tracks = []
+    for phi_bin, z_bin in r1_bins(number):
+        track = straight_track(case.rng, config, phi_bin, z_bin)
+        tracks.append(random_fields(case.rng, track.phi0, track.z0))
+    case.event(tracks)
+
+
+# The testbench compares each spy dump with the model bin by bin, as the
+# accumulator contents are compared in "Simulazione della logica della TPU",
+# section 5.4.3.
+def case_spy():
+    case = Case("spy", 303)
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control(spy=True)
+
+    case.event(physics_event(case.rng, config, 48))
+    case.event(physics_event(case.rng, config, 20))
+    case.event([])
+
+    case.configure(zero_config())
+    r1_event(case, 4)
+
+    case.configure(config)
+    case.event(physics_event(case.rng, config, 48))
+
+    case.control(spy=False)
+    case.event(physics_event(case.rng, config, 48))
+    case.check_counters()
+    return case
+
+
+def case_r1():
+    check_r1_events()
+    case = Case("r1", 404)
+    case.configure(zero_config())
+    case.control(spy=True)
+    for number in range(len(R1_EVENTS)):
+        r1_event(case, number)
+    case.check_counters()
+    return case
+
+
+def case_corner():
+    case = Case("corner", 505)
+    rng = case.rng
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+
+    # empty events
+    for _ in range(3):
+        case.end_event()
+
+    # saturation
+    saturating = vertex_tracks(rng, config, 1, 12, 15, 1)[0]
+    case.event([saturating] * 300)
+    case.write(dvf.THRESHOLD, 255)
+    case.event([saturating] * 300)
+
+    # thresholds at the ends of the range
+    case.event(physics_event(rng, config, 48))
+    case.write(dvf.THRESHOLD, 0)
+    case.end_event()
+    case.event([straight_track(rng, config, 6, 2)])
+    case.event(physics_event(rng, config, 16))
+    case.write(dvf.THRESHOLD, 2)
+
+    # every vote in two banks
+    case.event([straight_track(rng, config, 9, rng.randint(0, 3)) for _ in range(48)])
+
+    # every point outside the sector
+    outside = []
+    for _ in range(12):
+        outside.append(dvf.Track(spread(rng, 300), rng.choice((-2000, 1900)), 0, spread(rng, 200), 0))
+        outside.append(dvf.Track(0, rng.randint(-200, 200), 0, rng.choice((-2048, 1800)), rng.randint(-5, 5)))
+    case.event(outside)
+
+    # plane edges, where phi must not wrap
+    edges = [straight_track(rng, config, 0, 1) for _ in range(3)]
+    edges += [straight_track(rng, config, 31, 1) for _ in range(5)]
+    edges += [straight_track(rng, config, 31, 2) for _ in range(2)]
+    edges += [straight_track(rng, config, 30, 2) for _ in range(2)]
+    case.event(edges)
+
+    # ten equal vertices, ranked by bin index
+    case.write(dvf.THRESHOLD, 1)
+    ties = [straight_track(rng, config, phi_bin, z_bin)
+            for z_bin in (3, 0) for phi_bin in (26, 2, 14, 8, 20)]
+    case.event(ties)
+
+    # event number past 255
+    case.check_counters()
+    case.write(dvf.THRESHOLD, 2)
+    for _ in range(260):
+        case.end_event()
+    case.event(physics_event(rng, config, 24))
+    case.check_counters()
+    return case
+
+
+def case_axi():
+    case = Case("axi", 606)
+    rng = case.rng
+    addresses = sorted(dvf.READ_WRITE_MASKS)
+
+    # reset values
+    for address in addresses:
+        case.check(address)
+
+    # write and read back
+    for address in addresses:
+        for data in (0xFFFF_FFFF, rng.getrandbits(32), 0):
+            case.write(address, data)
+            case.check(address)
+        case.write(address, rng.getrandbits(32))
+    for address in addresses:
+        case.check(address)
+
+    # address bits 1 and 0 are ignored
+    case.write(dvf.THRESHOLD | 3, 0x5A)
+    case.check(dvf.THRESHOLD | 1)
+    case.write(dvf.RADIUS_T + 4 * 7 + 2, 0x0001_2345)
+    case.check(dvf.RADIUS_T + 4 * 7 + 3)
+
+    # unused and read-only addresses
+    for address in (0x010, 0x03C, 0x05C, 0x060, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC):
+        case.write(address, 0xFFFF_FFFF)
+        case.check(address)
+    for address in (dvf.EVENT_COUNT, dvf.TRACK_COUNT, dvf.VOTE_COUNT, dvf.DROP_COUNT):
+        case.write(address, 0xFFFF_FFFF)
+        case.check(address)
+
+    # one event on the nominal table
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+    case.quiet()
+    case.event(physics_event(rng, config, 48))
+    case.check_counters()
+    return case
+
+
+CASE_BUILDERS = [case_random, case_workload, case_spy, case_r1, case_corner, case_axi]
+
+README = """\
+==========
+Test cases
+==========
+
+The files in this folder are generated by ``model/gen_cases.py`` from the
+reference model in ``model/dvf_model.py``. They must not be edited by hand.
+After a change of the model or the generator they are written again with::
+
+   python3 model/gen_cases.py
+
+``python3 model/check_cases.py`` regenerates them in a scratch folder and
+fails when any file here differs.
+
+Each case ``NAME`` has a stimulus file ``NAME.stim.hex`` and the words that
+the block must send, ``NAME.expect.hex``. Both are read with ``$readmemh``,
+and the first line of each holds the number of lines that follow. The data
+bits of end-of-event beats carry random values, which the block ignores.
+"""
+
+
+def generate(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    summary = []
+    for builder in CASE_BUILDERS:
+        case = builder()
+        case.save(directory)
+        summary.append((case.name, len(case.records), len(case.words)))
+    (directory / "README.rst").write_text(README)
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder")
+    arguments = parser.parse_args()
+    for name, records, words in generate(arguments.out):
+        print(f"{name:10s} {records:6d} records {words:7d} words")
+
+
+if __name__ == "__main__":
+    main()
