@@ -1,0 +1,56 @@
+// ============================================================================
+// fakeregfile_128x64.sv
+// Simulation model of the 128 x 64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out,
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in
+);
+
+    logic [63:0] memory [128];
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+    // The collision test compares with the write port's inputs at this edge,
+    // so it holds only while rclk and wclk share one clock, as in the wrapper.
+    always_ff @(posedge rclk) begin
+        if ($isunknown(ren_in)) begin
+            $error("%m: read enable unknown");
+            rdata_out <= 'x;
+        end else if (ren_in) begin
+            if ($isunknown(raddr_in)) begin
+                $error("%m: read address unknown");
+                rdata_out <= 'x;
+            end else if (wen_in === 1'b1 && waddr_in === raddr_in) begin
+                $error("%m: read and write of address %0d at one edge", raddr_in);
+                rdata_out <= 'x;
+            end else begin
+                rdata_out <= memory[raddr_in];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write port
+    // ------------------------------------------------------------------------
+    always_ff @(posedge wclk) begin
+        if ($isunknown(wen_in)) begin
+            $error("%m: write enable unknown");
+        end else if (wen_in) begin
+            if ($isunknown(waddr_in))
+                $error("%m: write address unknown");
+            else
+                memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
