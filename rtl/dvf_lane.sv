@@ -1,0 +1,291 @@
+// ============================================================================
+// dvf_lane.sv
+// Rasterizer lane, one track point per cycle
+// ============================================================================
+
+module dvf_lane (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // track from the ingress
+    input  logic         start,
+    input  logic [65:0]  track,
+    output logic         free,
+    output logic         busy,
+
+    // radius table and binning
+    input  logic [511:0] kappa_scale,
+    input  logic [511:0] d0_scale,
+    input  logic [511:0] tanl_scale,
+    input  logic [15:0]  phi_origin,
+    input  logic [3:0]   phi_shift,
+    input  logic [15:0]  z_origin,
+    input  logic [3:0]   z_shift,
+
+    // votes to the arbiter
+    output logic         vote_valid,
+    output logic [4:0]   vote_ring,
+    output logic [4:0]   vote_phi,
+    output logic [1:0]   vote_z,
+    input  logic         vote_grant,
+    output logic         drop
+);
+
+    // ------------------------------------------------------------------------
+    // Unit clock gate
+    // ------------------------------------------------------------------------
+    logic gclk;
+
+    dvf_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (busy | start),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+    );
+
+    // The whole pipeline moves on one enable taken straight from the skid
+    // flag, so the arbiter grant never reaches the stage registers.
+    logic advance;
+    logic skid_valid;
+
+    assign advance = ~skid_valid;
+
+    // ------------------------------------------------------------------------
+    // Radix-4 multiply
+    // ------------------------------------------------------------------------
+    // The track operands are recoded into Booth digits (one, two, neg flags)
+    // when the track is loaded. They stay fixed for 32 points, so the recoding
+    // and its fan-out are kept off the multiply stage.
+    function automatic logic [7:0] booth_one(input logic [15:0] value);
+        logic [16:0] bits;
+        logic [7:0]  one;
+
+        bits = {value, 1'b0};
+        for (int i = 0; i < 8; i++)
+            one[i] = bits[2*i+1] ^ bits[2*i];
+        return one;
+    endfunction
+
+    function automatic logic [7:0] booth_two(input logic [15:0] value);
+        logic [16:0] bits;
+        logic [7:0]  two;
+
+        bits = {value, 1'b0};
+        for (int i = 0; i < 8; i++)
+            two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+        return two;
+    endfunction
+
+    function automatic logic [7:0] booth_neg(input logic [15:0] value);
+        logic [7:0] neg;
+
+        for (int i = 0; i < 8; i++)
+            neg[i] = value[2*i+1];
+        return neg;
+    endfunction
+
+    // Rows carry an inverted sign bit, and the constant below (minus the sum
+    // of 2^(17 + 2i), modulo 2^31) restores their sign extension.
+    localparam logic [30:0] SIGN_OFFSET = 31'h5556_0000;
+
+    function automatic logic [14:0] floor_product(input logic [7:0] one, input logic [7:0] two,
+                                                  input logic [7:0] neg, input logic [15:0] scale);
+        logic [30:0] sum;
+        logic [16:0] magnitude;
+
+        sum = SIGN_OFFSET;
+        for (int i = 0; i < 8; i++) begin
+            magnitude = ({17{one[i]}} & {1'b0, scale}) | ({17{two[i]}} & {scale, 1'b0});
+            sum       = sum + (31'({~neg[i], magnitude ^ {17{neg[i]}}}) << (2 * i)) + (31'(neg[i]) << (2 * i));
+        end
+        return sum[30:16];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Radius stepper and constant select
+    // ------------------------------------------------------------------------
+    // step is the ring whose constants are selected next. It wraps to 0 as
+    // ring 31 enters, so an idle lane already selects ring 0 and start stays
+    // off the select path. The point held here is on ring step - 1.
+    logic        point_valid;
+    logic [4:0]  step;
+    logic        last_point;
+    logic [15:0] scale_k;
+    logic [15:0] scale_d;
+    logic [15:0] scale_z;
+
+    assign last_point = (step == 5'd0);
+    assign free       = last_point & (~point_valid | advance);
+
+    always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+            point_valid <= 1'b0;
+            step        <= 5'd0;
+        end else begin
+            if (start)
+                point_valid <= 1'b1;
+            else if (advance & last_point)
+                point_valid <= 1'b0;
+
+            if (start | (advance & ~last_point))
+                step <= step + 5'd1;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (~point_valid | advance) begin
+            scale_k <= kappa_scale[{step, 4'd0} +: 16];
+            scale_d <= d0_scale[{step, 4'd0} +: 16];
+            scale_z <= tanl_scale[{step, 4'd0} +: 16];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Track operands
+    // ------------------------------------------------------------------------
+    logic [15:0] kappa_in;
+    logic [15:0] d0_in;
+    logic [15:0] tanl_in;
+    logic [7:0]  kappa_one;
+    logic [6:0]  kappa_two;
+    logic [7:0]  kappa_neg;
+    logic [6:0]  d0_one;
+    logic [5:0]  d0_two;
+    logic [6:0]  d0_neg;
+    logic [6:0]  tanl_one;
+    logic [6:0]  tanl_two;
+    logic [6:0]  tanl_neg;
+    logic [11:0] phi0;
+    logic [11:0] z0;
+
+    assign kappa_in = 16'($signed(track[14:0]));
+    assign d0_in    = 16'($signed(track[39:27]));
+    assign tanl_in  = 16'($signed(track[65:52]));
+
+    // The operands load whenever the stepper is free, which keeps start off
+    // their enables. A load without start is never used, and the point that
+    // leaves at that edge is still multiplied from the old values. kappa and
+    // d0 have odd widths, so their top digit never reaches two and that flag
+    // is not stored.
+    always_ff @(posedge gclk) begin
+        if (free) begin
+            kappa_one <= booth_one(kappa_in);
+            kappa_two <= 7'(booth_two(kappa_in));
+            kappa_neg <= booth_neg(kappa_in);
+            d0_one    <= 7'(booth_one(d0_in));
+            d0_two    <= 6'(booth_two(d0_in));
+            d0_neg    <= 7'(booth_neg(d0_in));
+            tanl_one  <= 7'(booth_one(tanl_in));
+            tanl_two  <= 7'(booth_two(tanl_in));
+            tanl_neg  <= 7'(booth_neg(tanl_in));
+            phi0      <= track[26:15];
+            z0        <= track[51:40];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiply and floor
+    // ------------------------------------------------------------------------
+    logic signed [14:0] floor_k;
+    logic signed [12:0] floor_d;
+    logic signed [13:0] floor_z;
+
+    assign floor_k = floor_product(kappa_one, {1'b0, kappa_two}, kappa_neg, scale_k);
+    assign floor_d = 13'(floor_product({1'b0, d0_one}, {2'b0, d0_two}, {1'b0, d0_neg}, scale_d));
+    assign floor_z = 14'(floor_product({1'b0, tanl_one}, {1'b0, tanl_two}, {1'b0, tanl_neg}, scale_z));
+
+    logic               term_valid;
+    logic [4:0]         term_ring;
+    logic signed [14:0] term_k;
+    logic signed [12:0] term_d;
+    logic signed [13:0] term_z;
+    logic signed [11:0] term_phi0;
+    logic signed [11:0] term_z0;
+
+    always_ff @(posedge gclk) begin
+        if (!rst_n)
+            term_valid <= 1'b0;
+        else if (advance)
+            term_valid <= point_valid;
+    end
+
+    always_ff @(posedge gclk) begin
+        if (advance) begin
+            term_ring <= step - 5'd1;
+            term_k    <= floor_k;
+            term_d    <= floor_d;
+            term_z    <= floor_z;
+            term_phi0 <= phi0;
+            term_z0   <= z0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sum, binning and sector test
+    // ------------------------------------------------------------------------
+    // Both differences fit 17 bits signed over the whole input range.
+    logic signed [16:0] phi_diff;
+    logic signed [16:0] z_diff;
+    logic [15:0]        phi_scaled;
+    logic [15:0]        z_scaled;
+    logic               in_sector;
+
+    assign phi_diff = 17'(term_phi0) - 17'(term_k) - 17'(term_d) - 17'($signed(phi_origin));
+    assign z_diff   = 17'(term_z0) + 17'(term_z) - 17'($signed(z_origin));
+
+    assign phi_scaled = phi_diff[15:0] >> phi_shift;
+    assign z_scaled   = z_diff[15:0] >> z_shift;
+
+    assign in_sector = ~phi_diff[16] & ~|phi_scaled[15:5] & ~z_diff[16] & ~|z_scaled[15:2];
+
+    // ------------------------------------------------------------------------
+    // Output register and skid
+    // ------------------------------------------------------------------------
+    logic        push;
+    logic        taken;
+    logic        out_valid;
+    logic [11:0] out_vote;
+    logic [11:0] skid_vote;
+    logic [11:0] new_vote;
+    logic        drop_q;
+
+    assign push     = term_valid & in_sector;
+    assign taken    = out_valid & vote_grant;
+    assign new_vote = {term_ring, phi_scaled[4:0], z_scaled[1:0]};
+
+    always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+            drop_q     <= 1'b0;
+        end else begin
+            if (~out_valid | taken)
+                out_valid <= skid_valid | push;
+
+            if (skid_valid)
+                skid_valid <= ~taken;
+            else
+                skid_valid <= push & out_valid & ~taken;
+
+            drop_q <= advance & term_valid & ~in_sector;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (~out_valid | taken)
+            out_vote <= skid_valid ? skid_vote : new_vote;
+
+        if (~skid_valid)
+            skid_vote <= new_vote;
+    end
+
+    assign {vote_ring, vote_phi, vote_z} = out_vote;
+    assign vote_valid = out_valid;
+    assign drop       = drop_q;
+
+    // A pending drop pulse keeps the gate open for the edge that clears it
+    assign busy = point_valid | term_valid | out_valid | skid_valid | drop_q;
+
+endmodule
