@@ -65,14 +65,19 @@ specified.
 Clocks and resets
 =================
 
-``ctl_clk`` rises on every        second rising edge of ``clk``. Chip integration
+``ctl_clk`` rises on every second rising edge of ``clk``. Chip integration
 must deliver each ``ctl_clk`` edge within 40 ps of the coinciding ``clk``
 edge at the pins.
 
 Each reset input asserts asynchronously and is released inside the block
 through a two-stage synchronizer of its own clock. While a reset is
 asserted, and for two edges of its clock after it is released, every valid
-and ready output of that domain is low. The two resets are independent.
+and ready output of that domain is low. Each reset acts on its own domain
+only, except that the AXI ready outputs also stay low during a core reset.
+With ``scan_mode`` at 1 the synchronizers are bypassed for scan test, so
+each reset input acts on its domain directly and its release takes effect
+at the next edge. The block otherwise works as in the functional mode
+while ``scan_en`` is 0.
 
 ================  ==========================================================
 Reset             Effect of this reset alone
@@ -261,7 +266,7 @@ Register                 Addr   Type  Fields
 ``VOTE_COUNT``           0x048  ro    votes written into the histogram
 ``DROP_COUNT``           0x04C  ro    points outside the sector
 ``STALL_COUNT``          0x050  ro    lane cycles lost to a bank conflict
-``FILL_LAST``            0x054  ro    fill         time of the last event, in ``clk`` cycles
+``FILL_LAST``            0x054  ro    fill time of the last event, in ``clk`` cycles
 ``FILL_MAX``             0x058  ro    longest fill time since reset
 ``RADIUS_KD[r]``         0x100  rw    [15:0] ``A[r]``; [31:16] ``B[r]``;
                          + 4r         for r = 0 to 31
@@ -269,7 +274,7 @@ Register                 Addr   Type  Fields
                          + 4r
 =======================  =====  ====  ===============================================
 
-``STALL_COUNT`` adds, in each         ``clk`` cycle, the number of lanes that hold
+``STALL_COUNT`` adds, in each ``clk`` cycle, the number of lanes that hold
 a vote that the arbiter does not take in that cycle. Its value depends on
 the arbitration and is not predicted by the reference model.
 
