@@ -1,0 +1,114 @@
+# ============================================================================
+# Makefile
+# Build of dvf from RTL through placement
+# ============================================================================
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+LANES         ?= 4
+BUILD         ?= build/dvf
+SYNTH_THREADS ?= 8
+PLACE_THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL       := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC  := constraints/dvf_func.sdc
+SDC_SHIFT := constraints/dvf_shift.sdc
+FLOW_BASE := flow/settings.tcl flow/common.tcl
+FLOW_ENV   = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(PLACE_THREADS)
+
+.PHONY: all synth floorplan place check image eqcheck early ci-flow clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# $(call inputs,FILES,WORDS) writes the hash of the files and the words to
+# the target, but only where it changed, so a stage is redone when the
+# content of its inputs changes and never for a date alone.
+define inputs
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call step,NAME,COMMAND) runs a stage into its log and notes its time.
+define step
+	@rm -f $@
+	@echo "== $(1)"
+	@start=$$(date +%s); ( $(2) ) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/logs/runtime.txt; \
+	  if [ $$status -ne 0 ]; then tail -40 $(BUILD)/logs/$(1).log; exit $$status; fi
+	@cp $< $@
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth.done
+
+$(BUILD)/synth.inputs: FORCE
+	$(call inputs,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	$(call step,synth,$(SYNTH_RUN))
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ----------------------------------------------------------------------------
+FLOORPLAN_FILES := $(FLOW_BASE) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+floorplan: $(BUILD)/floorplan.done
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.done FORCE
+	$(call inputs,$(BUILD)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_FILES) tools/tools.mk,)
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
+	$(call step,floorplan,$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(BUILD)/place.done
+
+$(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
+	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl tools/tools.mk,)
+
+$(BUILD)/place.done: $(BUILD)/place.inputs
+	$(call step,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+# The functional constraints are checked in placement, the shift mode's here.
+check: $(BUILD)/place.done
+	@echo "== check"
+	@$(FLOW_ENV) SDC_FILE=$(SDC_SHIFT) $(PNR_RUN) flow/read_mode.tcl > $(BUILD)/logs/read_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/read_shift.log; exit 1; }
+	@$(FLOW_ENV) SYNTH_NETLIST=$(BUILD)/1_synth.v CHECK_DESIGN=$(BUILD)/3_place.def \
+	  $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | grep -E '^(check|FAIL)'; \
+	  exit $${PIPESTATUS[0]}
+
+image: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
+	IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+eqcheck: $(BUILD)/eqcheck.done
+
+$(BUILD)/eqcheck.inputs: $(BUILD)/place.done FORCE
+	$(call inputs,$(BUILD)/3_place.v $(RTL) tools/eqcheck.sh tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/eqcheck.done: $(BUILD)/eqcheck.inputs
+	$(call step,eqcheck,$(EQUIV_RUN))
+
+early: $(BUILD)/place.done
+	$(EARLY_RUN) $(BUILD)/3_place.def
+
+ci-flow: place check image eqcheck early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,108 @@
+# ============================================================================
+# settings.tcl
+# Flow settings for dvf, by stage
+# ============================================================================
+
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dvf"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                       $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs   [list $platform_dir/lef/fakeregfile_128x64.lef]
+
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_SS_nldm_211120.lib.gz   INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                       OA_${vt}_SS_nldm_211120.lib.gz   SEQ_${vt}_SS_nldm_220123.lib \
+                       SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+        lappend slow_libs $lib_dir/asap7sc7p5t_$name
+    }
+}
+lappend slow_libs $lib_dir/fakeregfile_128x64.lib
+
+set rc_file      $platform_dir/setRC.tcl
+set site_name    asap7sc7p5t
+set macro_master fakeregfile_128x64
+
+# Inputs that are bounded by set_max_delay instead of an input delay
+set asynchronous_inputs {rst_n ctl_rst_n}
+
+# Repair may not use the cells that synthesis was barred from either.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized from the synthesized cell and macro area. Margins keep
+# the die at the same 3:2 ratio and put the core edges on a 2.16 um grid,
+# which is both a whole number of rows (0.27) and of M4 tracks (0.048), so
+# macros flush with the core edge have their pins on track.
+set core_utilization 0.54
+set core_aspect      1.5
+set core_grid        2.16
+set core_margin_x    3.24
+set core_margin_y    2.16
+
+# Bank pairs: two macros facing across a channel, pins inward
+set bank_channel     14.04
+set bank_pair_gap    0.0
+set macro_halo_x     1.08
+set macro_halo_y     0.54
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_hor_layer    M4
+set pin_ver_layer    M5
+set clock_pin_span   8.0
+set pin_groups {
+    west   {trk_*}
+    east   {vtx_*}
+    north  {scan_*}
+    south  {axi_*}
+}
+set clock_pins       {clk ctl_clk rst_n ctl_rst_n}
+
+# ----------------------------------------------------------------------------
+# Routing layers and the M7 reservation
+# ----------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M7
+
+# Every third M7 track over the whole die is kept for the chip's buses.
+set reserved_layer   M7
+set reserved_every   3
+set reserved_phase   0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_cell         TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+#                    layer  width  spacing  pitch
+set grid_straps {
+                     M5     0.12   0.072    5.4
+                     M6     0.288  0.096    5.4
+                     M8     1.6    1.6      10.8
+                     M9     1.6    1.6      10.8
+}
+set m7_strap_pitch   5.376
+set macro_m5_pitch   2.16
+set grid_pin_layer   M9
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.62
+set port_buffer      BUFx2_ASAP7_75t_L
