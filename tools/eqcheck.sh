@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # eqcheck.sh
-# Equivalence job: placed netlist against the RTL
+# Equivalence jobs: RTL, synthesized and placed netlists
 # ============================================================================
 set -euo pipefail
 
@@ -28,43 +28,60 @@ done
 libs+=("$lib_dir/fakeregfile_128x64.lib")
 
 # ----------------------------------------------------------------------------
-# Reference and candidate
+# Inputs
 # ----------------------------------------------------------------------------
 # The scan outputs are not compared: the reference loses them, and the
-# netlist keeps them as plain wires.
+# netlists keep them as plain wires.
 gatesyn ref --top dvf -G "LANES=$lanes" $(printf -- '--lib %s ' "${libs[@]}") \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
 
-perl -0777 -p \
-    -e 's{(module\s+dvf\s*\()([^;]*?)(\);)}{ my ($head, $ports, $tail) = ($1, $2, $3);' \
-    -e '   $ports =~ s/\s*,\s*scan_out\b//; $ports =~ s/\bscan_out\s*,\s*//; "$head$ports$tail" }e;' \
-    -e 's{^(\s*)output\s+(\[\d+:\d+\]\s*)?scan_out\s*;}{$1wire $2scan_out;}m;' \
-    "$build/3_place.v" > "$work/in/net.v"
+for stage in synth place; do
+    perl -0777 -p \
+        -e 's{(module\s+dvf\s*\()([^;]*?)(\);)}{ my ($head, $ports, $tail) = ($1, $2, $3);' \
+        -e '   $ports =~ s/\s*,\s*scan_out\b//; $ports =~ s/\bscan_out\s*,\s*//; "$head$ports$tail" }e;' \
+        -e 's{^(\s*)output\s+(\[\d+:\d+\]\s*)?scan_out\s*;}{$1wire $2scan_out;}m;' \
+        "$build"/[0-9]_$stage.v > "$work/in/$stage.v"
+done
 
 cp -r "$build/synth_hints" "$work/in/hints"
 
 # ----------------------------------------------------------------------------
-# Job
+# Jobs
 # ----------------------------------------------------------------------------
-{
-    echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+# The layout job pairs the placed netlist with the synthesized one register
+# by register. The synthesis job proves that netlist against the RTL, led
+# by the hints of its own run, which need the clock gates read as enables.
+common() {
     echo "verilog_design1_top: 'dvf'"
     echo "verilog_design2_top: 'dvf'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-    echo "mode: replace"
-    echo "golden_x: free"
-    echo "coarse_cells: true"
     echo "clock: ['clk', 'ctl_clk']"
     echo "constants: {scan_en: 0}"
     echo "control_rule: off"
+    echo "threads: 8"
+    echo "report_json: '$1.json'"
+    echo "log_file: '$1.log'"
+}
+
+{
+    echo "input_paths: ['in/synth.v', 'in/place.v']"
+    common layout
+    echo "budget_wall_s: 600"
+} > "$work/layout.yaml"
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/synth.v', 'in/ref.v.boxes']"
+    common synthesis
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock_gates: as_enables"
     echo "hints: ['in/hints']"
     echo "budget_wall_s: 3600"
-    echo "threads: 8"
-    echo "report_json: 'report.json'"
-    echo "log_file: 'eqcheck.log'"
-} > "$work/job.yaml"
+} > "$work/synthesis.yaml"
 
 cd "$work"
-eqcheck --config job.yaml
+eqcheck --config layout.yaml
+eqcheck --config synthesis.yaml

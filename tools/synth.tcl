@@ -71,7 +71,8 @@ write_netlist $out/1_synth.v
 write_hints $out/synth_hints
 
 report_results
-report_results           > $out/reports/synth_results.rpt
-report_cell_usage        > $out/reports/synth_cells.rpt
-report_design_area       > $out/reports/synth_area.rpt
+report_results                                   > $out/reports/synth_results.rpt
+report_cell_usage                                > $out/reports/synth_cells.rpt
+report_design_area                               > $out/reports/synth_area.rpt
+report_estimate -path_count 4                    > $out/reports/synth_estimate.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/reports/synth_timing.rpt
