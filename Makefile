@@ -100,7 +100,7 @@ $(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
 eqcheck: $(BUILD)/eqcheck.done
 
 $(BUILD)/eqcheck.inputs: $(BUILD)/place.done FORCE
-	$(call inputs,$(BUILD)/3_place.v $(RTL) tools/eqcheck.sh tools/tools.mk,LANES=$(LANES))
+	$(call inputs,$(BUILD)/1_synth.v $(BUILD)/3_place.v $(RTL) tools/eqcheck.sh tools/tools.mk,LANES=$(LANES))
 
 $(BUILD)/eqcheck.done: $(BUILD)/eqcheck.inputs
 	$(call step,eqcheck,$(EQUIV_RUN))
