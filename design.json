@@ -41,7 +41,10 @@
       "+test=r1",
       "+test=resets",
       "+test=axi",
-      "+test=corner"
+      "+test=corner",
+      "+test=peaks",
+      "+test=binning",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

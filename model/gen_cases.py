@@ -146,6 +146,52 @@ def random_fields(rng, phi0, z0):
 
 
 # ----------------------------------------------------------------------------
+# Point table
+# ----------------------------------------------------------------------------
+# A is 2^15 on odd rings and 0 on even rings, B is 0 and C is 2048 r, with
+# phi bins of one unit and z bins of four. A track of tan lambda 512 then
+# climbs 16 z units, the height of the sector, per ring, so it votes on one
+# ring only. A track of kappa -4 and tan lambda 0 steps two phi bins on
+# every odd ring, so each of its 32 points stands alone as a vertex.
+
+POINT_TANL   = 512
+ZIGZAG_KAPPA = -4
+
+
+def point_config():
+    config = dvf.Config()
+    config.kappa_scale = [0x8000 if ring % 2 else 0 for ring in range(dvf.RINGS)]
+    config.d0_scale = [0] * dvf.RINGS
+    config.tanl_scale = [2048 * ring for ring in range(dvf.RINGS)]
+    config.phi_shift = 0
+    config.phi_origin = 0
+    config.z_shift = 2
+    config.z_origin = 0
+    return config
+
+
+def point_track(rng, ring, phi_bin, z_bin):
+    """A track with one vote, in bin (z_bin, ring, phi_bin) of the point table."""
+    return dvf.Track(0, phi_bin, 0, 4 * z_bin + rng.randrange(4) - 16 * ring, POINT_TANL)
+
+
+def zigzag_track(rng, phi_bin, z_bin):
+    """A track of 32 lone votes, at phi_bin on even rings and phi_bin + 2 on odd ones."""
+    return dvf.Track(ZIGZAG_KAPPA, phi_bin, 0, 4 * z_bin + rng.randrange(4), 0)
+
+
+def check_point_table():
+    config = point_config()
+    rng = random.Random(0)
+    for ring, phi_bin, z_bin in itertools.product((0, 1, 16, 30, 31), (0, 15, 16, 31), range(4)):
+        points = dvf.rasterize(point_track(rng, ring, phi_bin, z_bin), config)
+        assert points == [dvf.bin_index(z_bin, ring, phi_bin) if r == ring else None for r in range(dvf.RINGS)]
+    for phi_bin, z_bin in itertools.product((0, 13, 16, 29), range(4)):
+        points = dvf.rasterize(zigzag_track(rng, phi_bin, z_bin), config)
+        assert points == [dvf.bin_index(z_bin, r, phi_bin + 2 * (r % 2)) for r in range(dvf.RINGS)]
+
+
+# ----------------------------------------------------------------------------
 # Same-word vote distances for the R1 events
 # ----------------------------------------------------------------------------
 # The accumulator holds bin (z, ring, phi) in bank {ring[0], phi[0]}, word
@@ -486,7 +532,154 @@ def case_axi():
     return case
 
 
-CASE_BUILDERS = [case_random, case_workload, case_spy, case_r1, case_corner, case_axi]
+# Vertices of one to a few counts all over the plane. Positions favour the
+# plane edges and the phi 15/16 seam between the two halves, where the
+# scanner takes a neighbour from the previous half. Events 0 to 3 share the
+# setup records, so the scan-mode test can replay them after each reset:
+# event 0 has two vertices in every 2 x 16 tile, and events 1 to 3 have a
+# few vertices each.
+EDGE_RINGS = (0, 1, 2, 14, 15, 16, 17, 29, 30, 31)
+EDGE_PHIS  = (0, 1, 14, 15, 16, 17, 30, 31)
+
+
+def edge_biased(rng, values, size):
+    return rng.choice(values) if rng.random() < 0.6 else rng.randrange(size)
+
+
+def point_cluster(rng, ring, phi_bin, z_bin, most):
+    """Counts of 0 to most tracks on the 3 x 3 bins around one bin."""
+    tracks = []
+    for ring_step, phi_step in itertools.product((-1, 0, 1), repeat=2):
+        r, p = ring + ring_step, phi_bin + phi_step
+        if 0 <= r < dvf.RINGS and 0 <= p < dvf.PHI_BINS:
+            tracks += [point_track(rng, r, p, z_bin)] * rng.randint(0, most)
+    return tracks
+
+
+def case_peaks():
+    check_point_table()
+    case = Case("peaks", 707)
+    rng = case.rng
+    case.configure(point_config())
+    case.write(dvf.THRESHOLD, 1)
+    case.control()
+
+    # replayed in scan mode
+    case.event([zigzag_track(rng, 16 * half + rng.randint(0, 13), z_bin)
+                for z_bin in range(4) for half in (0, 1)])
+    case.event([point_track(rng, 7, 16, 2), point_track(rng, 20, 3, 0)])
+    case.event(point_cluster(rng, 15, 16, 1, 2)[:6])
+    case.event([point_track(rng, 31, 31, 3), point_track(rng, 0, 0, 3), point_track(rng, 0, 0, 3)])
+
+    # a lone vertex right of the seam, on every odd ring
+    for pair in range(16):
+        case.event([point_track(rng, 2 * pair + 1, 16, pair % 4)])
+
+    # the event's last vote trails every other vote by several cycles, and
+    # the scanner is idle, so the copy swap waits for that vote alone
+    for number in range(12):
+        case.quiet()
+        ring = (31, 30)[number % 2]
+        tracks = [point_track(rng, rng.randint(0, 20), rng.randrange(32), rng.randrange(4))
+                  for _ in range(number % 3)]
+        tracks.append(point_track(rng, ring, rng.randrange(32), rng.randrange(4)))
+        case.event(tracks)
+
+    # scattered points and clusters
+    for number in range(120):
+        if number % 10 == 0:
+            case.write(dvf.THRESHOLD, (0, 1, 2, 1)[number // 10 % 4])
+        if number % 3 == 0:
+            ring = edge_biased(rng, EDGE_RINGS, dvf.RINGS)
+            phi_bin = edge_biased(rng, EDGE_PHIS, dvf.PHI_BINS)
+            tracks = point_cluster(rng, ring, phi_bin, rng.randrange(4), rng.choice((1, 2, 3)))
+        else:
+            tracks = []
+            for _ in range(rng.randint(1, 6)):
+                track = point_track(rng, edge_biased(rng, EDGE_RINGS, dvf.RINGS),
+                                    edge_biased(rng, EDGE_PHIS, dvf.PHI_BINS), rng.randrange(4))
+                tracks += [track] * rng.choice((1, 1, 1, 2, 3))
+        rng.shuffle(tracks)
+        case.event(tracks)
+
+    case.event([zigzag_track(rng, rng.randint(0, 29), z_bin) for z_bin in range(4)])
+    case.check_counters()
+    return case
+
+
+# Spy dumps over binning set to one unit, so that one LSB of any product
+# moves a point to another bin, and over shifts of 13 to 15, where a point
+# below the origin must still be dropped. The scales favour values whose
+# products with small fields end in 16 zero or 16 one bits.
+SPECIAL_SCALES = (0, 1, 2, 3, 0x4000, 0x8000, 0xC000, 0xFFFF, 0x5555, 0xAAAB, 0xCCCD, 0x9249, 0x3333)
+SMALL_FIELDS   = tuple(range(-8, 9)) + (-5, -3, -2, -1, 2, 3, 6, 7)
+
+
+def special_config(rng, phi_origin, z_origin):
+    def scale():
+        return rng.choice(SPECIAL_SCALES) if rng.random() < 0.8 else rng.randrange(0x10000)
+
+    config = dvf.Config()
+    config.kappa_scale = [scale() for _ in range(dvf.RINGS)]
+    config.d0_scale = [scale() for _ in range(dvf.RINGS)]
+    config.tanl_scale = [scale() for _ in range(dvf.RINGS)]
+    config.phi_origin = phi_origin
+    config.z_origin = z_origin
+    return config
+
+
+def small_track(rng, config):
+    return dvf.Track(
+        kappa=rng.choice(SMALL_FIELDS),
+        phi0=config.phi_origin + 16 + rng.randint(-6, 6),
+        d0=rng.choice(SMALL_FIELDS),
+        z0=config.z_origin + rng.randint(0, 3),
+        tanl=rng.randint(-3, 3),
+    )
+
+
+def case_binning():
+    case = Case("binning", 808)
+    rng = case.rng
+    case.write(dvf.THRESHOLD, 1)
+    case.control(spy=True)
+
+    # one-unit bins
+    for phi_origin, z_origin in ((40, -20), (-700, 5), (1500, -1800)):
+        config = special_config(rng, phi_origin, z_origin)
+        case.configure(config)
+        for _ in range(2):
+            case.event([small_track(rng, config) for _ in range(24)])
+        case.check_counters()
+
+    # points below the origin at the widest bins
+    for phi_shift, z_shift, z_origin in ((4, 15, 0), (4, 14, 300), (15, 13, -16384), (4, 13, 32767)):
+        config = nominal_config(RADII, phi_shift, Z_SHIFT)
+        config.z_shift = z_shift
+        config.z_origin = z_origin
+        if phi_shift == 15:
+            config.phi_origin = -200
+        case.configure(config)
+        for _ in range(2):
+            case.event([prompt_track(rng, nominal_config()) for _ in range(32)])
+        case.check_counters()
+
+    # phi below the origin by more than 2^15
+    config = nominal_config()
+    config.phi_shift = 13
+    config.phi_origin = 32767
+    case.configure(config)
+    case.event([prompt_track(rng, nominal_config()) for _ in range(16)])
+
+    case.control()
+    case.configure(special_config(rng, 0, 0))
+    case.event([small_track(rng, case.finder.config()) for _ in range(32)])
+    case.check_counters()
+    return case
+
+
+CASE_BUILDERS = [case_random, case_workload, case_spy, case_r1, case_corner, case_axi,
+                 case_peaks, case_binning]
 
 README = """\
 ==========

@@ -85,6 +85,7 @@ module dvf_tb;
     // so the synchronizers see an asserting edge from any start state.
     logic        rst_n     = 1;
     logic        ctl_rst_n = 1;
+    logic        scan_mode = 0;
 
     initial begin
         #0.1;
@@ -148,7 +149,7 @@ module dvf_tb;
         .axi_rdata   (axi_rdata),
         .axi_rresp   (axi_rresp),
         .scan_en     (1'b0),
-        .scan_mode   (1'b0),
+        .scan_mode   (scan_mode),
         .scan_in     (16'h0000),
         .scan_out    (scan_out)
     );
@@ -156,11 +157,13 @@ module dvf_tb;
     // ========================================================================
     // AXI master
     // ========================================================================
-    logic checks_on       = 0;
-    int   axi_stall_pct   = 0;
-    logic axi_force_ready = 0;
-    logic axi_hold        = 0;
-    logic axi_abort       = 0;
+    logic checks_on         = 0;
+    int   axi_stall_pct     = 0;
+    logic axi_force_ready   = 0;
+    logic axi_hold          = 0;
+    logic axi_wait_valid    = 0;
+    logic axi_abort         = 0;
+    int   axi_release_edges = 2;
     int   axi_errors;
     int   axi_handshakes;
 
@@ -174,7 +177,9 @@ module dvf_tb;
         .stall_pct   (axi_stall_pct),
         .force_ready (axi_force_ready),
         .hold_responses (axi_hold),
+        .wait_valid  (axi_wait_valid),
         .abort       (axi_abort),
+        .release_edges (axi_release_edges),
         .axi_awvalid (axi_awvalid),
         .axi_awready (axi_awready),
         .axi_awaddr  (axi_awaddr),
@@ -1406,6 +1411,49 @@ module dvf_tb;
         check_shadow_all();
     endtask
 
+    // A master may hold bready and rready low until it sees the valid, so
+    // neither response may wait for its ready.
+    task automatic ready_after_valid();
+        logic [11:0] address;
+        logic [31:0] value;
+
+        axi_wait_valid = 1;
+        repeat (24) begin
+            address = pick_address(1);
+            write_register(address, random32(), 4'(random32()));
+            address = pick_address(1);
+            read_register(address, value);
+            if (value !== shadow[address[11:2]])
+                fail($sformatf("%s reads %h with readies after valid, expected %h", register_name(address),
+                               value, shadow[address[11:2]]));
+        end
+        check_shadow_all();
+        axi_wait_valid = 0;
+    endtask
+
+    // Each read-write register is the last one written before a control
+    // reset, and reads 0 after it.
+    task automatic control_reset_sweep();
+        logic [11:0] address;
+        logic [31:0] value;
+
+        for (int index = 0; index < 8; index++) begin
+            address = index < 4 ? 12'(4 * index) : 12'h100 + 12'(4 * (random32() % 64));
+            write_register(address, random32() | 32'h0101_0101, 4'hF);
+            wait_inside_cycle();
+            ctl_rst_n = 0;
+            check_control_outputs_low("control reset after a write");
+            repeat (3)
+                @(posedge ctl_drive);
+            wait_inside_cycle();
+            ctl_rst_n = 1;
+            read_register(address, value);
+            if (value !== 32'h0)
+                fail($sformatf("%s reads %h after a control reset", register_name(address), value));
+        end
+        check_shadow_all();
+    endtask
+
     task automatic test_axi();
         int          id;
         logic [31:0] first_value, second_value;
@@ -1427,6 +1475,9 @@ module dvf_tb;
         read_register(EVENT_COUNT, second_value);
         if (second_value !== first_value)
             fail($sformatf("EVENT_COUNT changed by a write, %h then %h", first_value, second_value));
+
+        ready_after_valid();
+        control_reset_sweep();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1611,6 +1662,92 @@ module dvf_tb;
         settle();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Scan test mode
+    // ------------------------------------------------------------------------
+    // With scan_mode set each reset input acts on its domain directly, so a
+    // core reset can cover a single clk edge. Event 0 of the peaks case has
+    // vertices in every tile and events 1 to 3 only a few, so that anything
+    // left in the scanner or ranker by a reset shows in their lists.
+    task automatic test_scan();
+        int          id;
+        int          closed;
+        logic [31:0] value;
+
+        load_case("peaks", id);
+        if (case_events[id] < 4) begin
+            fail("scan: the peaks case is too short");
+            return;
+        end
+        scan_mode         = 1;
+        axi_release_edges = 0;
+        trk_stall_pct     = 0;
+        vtx_stall_pct     = 20;
+        axi_stall_pct     = 20;
+        power_up();
+        check_status_zero("after power-up in scan mode");
+        play_prefix(id);
+        play_events(id, 0, 3);
+        wait_quiet();
+        check_counters(4, tracks_in(id, 0, 3));
+
+        // both resets at once
+        wait_inside_cycle();
+        rst_n     = 0;
+        ctl_rst_n = 0;
+        core_reset_cut();
+        check_core_outputs_low("both resets in scan mode");
+        check_control_outputs_low("both resets in scan mode");
+        repeat (2)
+            @(posedge clk_drive);
+        wait_inside_cycle();
+        rst_n     = 1;
+        ctl_rst_n = 1;
+        check_status_zero("after both resets in scan mode");
+        check_shadow_all();
+
+        // control reset over one ctl_clk edge
+        play_prefix(id);
+        @(posedge ctl_drive);
+        #(period_ns);
+        ctl_rst_n = 0;
+        check_control_outputs_low("control reset in scan mode");
+        @(posedge ctl_drive);
+        #(period_ns);
+        ctl_rst_n = 1;
+        read_register(THRESHOLD, value);
+        if (value !== 32'h0)
+            fail($sformatf("THRESHOLD reads %h after a one-edge control reset", value));
+        check_shadow_all();
+        play_prefix(id);
+        play_events(id, 1, 3);
+        wait_quiet();
+        check_counters(3, tracks_in(id, 1, 3));
+
+        // one-edge core resets from the end of event 0 to past its list
+        for (int delay = 0; delay < 320; delay += 8) begin
+            closed = events_closed;
+            play_background(id, 0, 0);
+            while (events_closed == closed)
+                @(posedge clk_drive);
+            repeat (delay)
+                @(posedge clk_drive);
+            wait_inside_cycle();
+            rst_n = 0;
+            core_reset_cut();
+            check_core_outputs_low($sformatf("core reset %0d cycles after an end of event", delay));
+            wait_inside_cycle();
+            rst_n = 1;
+            stop_play();
+            flush_tracks();
+            play_events(id, 1, 3);
+            wait_quiet();
+            counter_base = '{default: '0};
+            check_counters(3, tracks_in(id, 1, 3));
+        end
+        settle();
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1643,6 +1780,16 @@ module dvf_tb;
             end
             "axi":    test_axi();
             "resets": test_resets();
+            "peaks": begin
+                vtx_stall_pct = 20;
+                axi_stall_pct = 20;
+                run_case("peaks");
+            end
+            "binning": begin
+                vtx_stall_pct = 10;
+                run_case("binning");
+            end
+            "scan":   test_scan();
             default:  fail($sformatf("unknown test %s", test_name));
         endcase
         finished = 1;

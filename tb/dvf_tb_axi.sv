@@ -17,7 +17,9 @@ module dvf_tb_axi #(
     input  int          stall_pct,
     input  logic        force_ready,
     input  logic        hold_responses,
+    input  logic        wait_valid,
     input  logic        abort,
+    input  int          release_edges,
 
     output logic        axi_awvalid,
     input  logic        axi_awready,
@@ -116,7 +118,7 @@ module dvf_tb_axi #(
         r_fire  = axi_rvalid  & axi_rready;
 
         if (checks_on) begin
-            if (since_release <= 2 &&
+            if (since_release <= release_edges &&
                 (axi_awready | axi_wready | axi_arready | axi_bvalid | axi_rvalid))
                 fail($sformatf("output high in control reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                                axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
@@ -176,13 +178,15 @@ module dvf_tb_axi #(
     // ------------------------------------------------------------------------
     // Response ready
     // ------------------------------------------------------------------------
+    // With wait_valid set a ready rises only once its valid is seen, which
+    // the AXI rules allow a master to do.
     initial begin
         axi_bready = 0;
         axi_rready = 0;
         forever begin
             @(posedge ctl_drive);
-            axi_bready = !hold_responses && (force_ready || !stall());
-            axi_rready = !hold_responses && (force_ready || !stall());
+            axi_bready = !hold_responses && (force_ready || !stall()) && (!wait_valid || axi_bvalid);
+            axi_rready = !hold_responses && (force_ready || !stall()) && (!wait_valid || axi_rvalid);
         end
     end
 
