@@ -76,8 +76,10 @@ and ready output of that domain is low. Each reset acts on its own domain
 only, except that the AXI ready outputs also stay low during a core reset.
 With ``scan_mode`` at 1 the synchronizers are bypassed for scan test, so
 each reset input acts on its domain directly and its release takes effect
-at the next edge. The block otherwise works as in the functional mode
-while ``scan_en`` is 0.
+at the next edge. A reset must then cover at least one edge of its
+clock, and the valid and ready outputs are low only while it is asserted.
+The block otherwise works as in the functional mode while ``scan_en`` is
+0.
 
 ================  ==========================================================
 Reset             Effect of this reset alone
