@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dvf #(
-    parameter int LANES = 4
+    parameter int LANES = 5
 ) (
     // clocks and resets
     input  logic        clk,

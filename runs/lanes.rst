@@ -44,3 +44,20 @@ Open points
 The placed counts are before clock tree synthesis, hold repair and the
 stitching of the scan chains, which will add cells. Hold was not repaired
 and no routing was run, so the slack figures are estimates.
+
+Choice
+======
+
+Five lanes come nearest the planned 50,000 placed cells, and the clock
+tree, hold repair and scan stitching add to all three counts alike. The
+longest fill stays well under 672 cycles at both four and five lanes, as
+the workload run of the bench shows on the RTL.
+
+=====  ============  =============
+Lanes  fill_cycles   event_cycles
+=====  ============  =============
+4      529           501
+5      492           455
+=====  ============  =============
+
+The default in ``rtl/dvf.sv`` is therefore set to five lanes.
