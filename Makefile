@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-LANES         ?= 4
+LANES         ?= $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/dvf.sv)
 BUILD         ?= build/dvf
 SYNTH_THREADS ?= 8
 PLACE_THREADS ?= 8
@@ -75,7 +75,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
 place: $(BUILD)/place.done
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
-	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl tools/tools.mk,)
+	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk,)
 
 $(BUILD)/place.done: $(BUILD)/place.inputs
 	$(call step,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
@@ -112,3 +112,5 @@ ci-flow: place check image eqcheck early
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/backend.mk

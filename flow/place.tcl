@@ -25,6 +25,12 @@ global_placement -timing_driven -density $place_density
 save_stage 3_1_global
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched by location once cells have their global places.
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # scan_en is held by case analysis, so its net is buffered only when asked.

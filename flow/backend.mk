@@ -1,0 +1,106 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing and hand-off views of dvf
+# ============================================================================
+
+# Included by the Makefile, whose inputs and step macros, build folder and
+# tool commands these rules share.
+
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GDS_TECH) \
+          $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+          --allow-empty $(GDS_ALLOW_EMPTY) --top dvf --out $(BUILD)/6_final.gds
+
+.PHONY: cts route finish views gds backend backend-checks \
+        check-m7 check-slvt report-clock-trees report-update-loop
+
+backend: gds views
+
+# ----------------------------------------------------------------------------
+# Clock trees and post-tree repair
+# ----------------------------------------------------------------------------
+cts: $(BUILD)/cts.done
+
+$(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
+	$(call inputs,$(BUILD)/3_place.odb $(SDC_FUNC) $(FLOW_BASE) flow/cts.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	$(call step,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+route: $(BUILD)/route.done
+
+$(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
+	$(call inputs,$(BUILD)/4_cts.odb $(SDC_FUNC) $(FLOW_BASE) flow/route.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/route.done: $(BUILD)/route.inputs
+	$(call step,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Final layout files and abstract
+# ----------------------------------------------------------------------------
+finish: $(BUILD)/finish.done
+
+$(BUILD)/finish.inputs: $(BUILD)/route.done FORCE
+	$(call inputs,$(BUILD)/5_route.odb $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/finish.done: $(BUILD)/finish.inputs
+	$(call step,finish,$(FLOW_ENV) $(PNR_RUN) flow/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# Timing views, one session a corner
+# ----------------------------------------------------------------------------
+views: $(BUILD)/views.done
+
+$(BUILD)/views.inputs: $(BUILD)/finish.done FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/views.done: $(BUILD)/views.inputs
+	$(call step,views,$(FLOW_ENV) VIEW_CORNER=ss $(PNR_RUN) flow/finish.tcl && $(FLOW_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+gds: $(BUILD)/gds.done
+
+$(BUILD)/gds.inputs: $(BUILD)/finish.done FORCE
+	$(call inputs,$(BUILD)/6_final.def flow/merge_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_RUN))
+
+$(BUILD)/gds.done: $(BUILD)/gds.inputs
+	$(call step,gds,$(GDS_RUN))
+
+# ----------------------------------------------------------------------------
+# Project checks on the finished layout
+# ----------------------------------------------------------------------------
+backend-checks: check-m7 check-slvt report-clock-trees report-update-loop
+
+check-m7: $(BUILD)/finish.done
+	$(PYTHON) scripts/check_m7_reservation.py --def $(BUILD)/6_final.def --lef $(BUILD)/dvf.lef \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --settings flow/settings.tcl
+
+check-slvt: $(BUILD)/finish.done
+	$(PYTHON) scripts/check_slvt_share.py --def $(BUILD)/6_final.def --limit 35
+
+report-clock-trees: $(BUILD)/finish.done
+	@DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
+	  $(FLOW_ENV) $(PNR_RUN) scripts/report_clock_trees.tcl 2>&1 | tee $(BUILD)/reports/clock_trees.rpt | grep -v '^\[\|^read\|^wrote'; \
+	  exit $${PIPESTATUS[0]}
+
+report-update-loop: $(BUILD)/finish.done
+	@DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
+	  $(FLOW_ENV) $(PNR_RUN) scripts/report_update_loop.tcl 2>&1 | tee $(BUILD)/reports/update_loop.rpt | grep -v '^\[\|^read\|^wrote'; \
+	  exit $${PIPESTATUS[0]}
