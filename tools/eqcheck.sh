@@ -79,7 +79,7 @@ common() {
     echo "coarse_cells: true"
     echo "clock_gates: as_enables"
     echo "hints: ['in/hints']"
-    echo "budget_wall_s: 3600"
+    echo "budget_wall_s: 1200"
 } > "$work/synthesis.yaml"
 
 cd "$work"
