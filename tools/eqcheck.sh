@@ -48,9 +48,11 @@ cp -r "$build/synth_hints" "$work/in/hints"
 # ----------------------------------------------------------------------------
 # Jobs
 # ----------------------------------------------------------------------------
-# The layout job pairs the placed netlist with the synthesized one register
-# by register. The synthesis job proves that netlist against the RTL, led
-# by the hints of its own run, which need the clock gates read as enables.
+# The layout job compares the placed netlist with the synthesized one. Its
+# registers are left free, because the scan chains bring lockup latches
+# that have no partner. The synthesis job proves that netlist against the
+# RTL, led by the hints of its own run, which need the clock gates read as
+# enables.
 common() {
     echo "verilog_design1_top: 'dvf'"
     echo "verilog_design2_top: 'dvf'"
@@ -66,6 +68,7 @@ common() {
 {
     echo "input_paths: ['in/synth.v', 'in/place.v']"
     common layout
+    echo "mode: replace"
     echo "budget_wall_s: 600"
 } > "$work/layout.yaml"
 
