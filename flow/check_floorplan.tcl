@@ -253,14 +253,31 @@ judge [expr {$clashes == 0}] "no supply wire on a reserved track ($clashes found
 # Scan
 # ----------------------------------------------------------------------------
 # A flop that is not a scan flop is allowed only with its asynchronous
-# clear in use, which marks a reset synchronizer stage.
+# clear in use, which marks a reset synchronizer stage, and a latch only as
+# a lockup latch, whose output feeds scan inputs and scan outputs alone.
+proc lockup {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[[$load getMTerm] getName] ne "SI"} { return 0 }
+        }
+        foreach port [[$iterm getNet] getBTerms] {
+            if {![string match scan_out* [$port getName]]} { return 0 }
+        }
+    }
+    return 1
+}
+
 mark
 set scan_flops 0
+set lockups 0
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
     if {[string match SDF* [$master getName]]} { incr scan_flops; continue }
+    if {[regexp {^D[HL]Lx} [$master getName]] && [lockup $inst]} { incr lockups; continue }
     set clear [$inst findITerm RESETN]
     if {$clear ne "NULL" && [$clear getNet] ne "NULL"} {
         lappend unscanned [$inst getName]
@@ -269,7 +286,7 @@ foreach inst [$block getInsts] {
     require 0 "[$inst getName] ([$master getName]) is not a scan flop"
 }
 require [expr {$scan_flops > 0}] "no scan flops"
-summary "$scan_flops scan flops, [llength $unscanned] synchronizer stages: [join $unscanned {, }]"
+summary "$scan_flops scan flops, $lockups lockup latches, [llength $unscanned] synchronizer stages: [join $unscanned {, }]"
 
 # ----------------------------------------------------------------------------
 # Verdict
