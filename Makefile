@@ -114,3 +114,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include tools/checks.mk
