@@ -19,7 +19,22 @@ module dvf_reset_sync (
             stage <= {stage[0], 1'b1};
     end
 
-    // Reset pin drives the domain directly in test mode
-    assign rst_out_n = scan_mode ? rst_in_n : stage[1];
+    // Test bypass
+    // The select is built from library cells, so that case analysis on
+    // scan_mode cuts the raw reset pin off the reset net in functional mode.
+    logic functional;
+
+    INVx1_ASAP7_75t_L u_mode_inverter (
+        .A (scan_mode),
+        .Y (functional)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (scan_mode),
+        .A2 (rst_in_n),
+        .B1 (functional),
+        .B2 (stage[1]),
+        .Y  (rst_out_n)
+    );
 
 endmodule

@@ -1,0 +1,13 @@
+// ============================================================================
+// INVx1_ASAP7_75t_L.sv
+// Inverter cell model for project simulations
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = ~A;
+
+endmodule
