@@ -127,6 +127,7 @@ module dvf_egress (
 
     assign vtx_valid = valid_q & rst_n;
     assign vtx_data  = data_q;
-    assign vtx_last  = last_q;
+    // The skid entries have no reset, so last is only driven with valid
+    assign vtx_last  = last_q & vtx_valid;
 
 endmodule
