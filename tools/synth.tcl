@@ -57,10 +57,6 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-# The reset synchronizers keep their borders, so that the test bypass stays
-# one multiplexer ahead of the reset net and case analysis can select it.
-set_keep_hierarchy -ports dvf_reset_sync
-
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
