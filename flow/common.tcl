@@ -37,19 +37,25 @@ proc read_constraints {sdc_file} {
     if {$failed} { return -options $options $message }
 }
 
-# Inputs bounded by set_max_delay alone (the asynchronous resets) are the
-# only ones allowed without an input delay.
+# Ports bounded by set_max_delay alone (the asynchronous resets) are the
+# only ones allowed without a port delay.
+proc bounded {name} {
+    foreach pattern $::bounded_ports {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 proc check_constraints {report} {
-    check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay \
-        -generated_clocks -loops > $report
-    check_setup -verbose -no_input_delay > $report.inputs
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+    check_setup -verbose -no_input_delay -no_output_delay > $report.ports
     set faults {}
-    foreach file [list $report $report.inputs] {
+    foreach file [list $report $report.ports] {
         set channel [open $file]
         foreach line [split [read $channel] \n] {
             set line [string trim $line]
-            if {$line eq "" || $line in $::asynchronous_inputs} continue
-            if {$file eq "$report.inputs" && [string match "Warning: There are*" $line]} continue
+            if {$line eq "" || [bounded $line]} continue
+            if {$file eq "$report.ports" && [string match "Warning: There are*" $line]} continue
             lappend faults $line
         }
         close $channel

@@ -31,8 +31,8 @@ set rc_file      $platform_dir/setRC.tcl
 set site_name    asap7sc7p5t
 set macro_master fakeregfile_128x64
 
-# Inputs that are bounded by set_max_delay instead of an input delay
-set asynchronous_inputs {rst_n ctl_rst_n}
+# Ports that are bounded by set_max_delay instead of a port delay
+set bounded_ports {rst_n ctl_rst_n}
 
 # Repair may not use the cells that synthesis was barred from either.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
