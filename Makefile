@@ -110,6 +110,27 @@ early: $(BUILD)/place.done
 
 ci-flow: place check image eqcheck early
 
+# ----------------------------------------------------------------------------
+# Model, bench and sign-off
+# ----------------------------------------------------------------------------
+.PHONY: model bench ci signoff
+
+model:
+	python3 -m pytest model -q -p no:cacheprovider
+	python3 model/check_cases.py
+
+# The bench, coverage and mutants need the sources alone.
+bench:
+	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_bench
+
+ci: model bench ci-flow
+
+# The whole sign-off of the finished layout, then the project's own checks.
+signoff: backend
+	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff
+	$(MAKE) -k backend-checks four-state scan-flush
+
 clean:
 	rm -rf $(BUILD)
 
