@@ -13,8 +13,7 @@ Findings
 ========
 
 Each finding is listed below with its fix and the test or run that covers
-it. A covering test marked planned is not written yet, and the table is
-updated as each one lands.
+it. A covering run marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +38,7 @@ updated as each one lands.
      - Bench runs ``test=r1`` and ``test=spy``, with votes on one word at
        distances 1, 2 and 3, same and different bytes, compared bin by
        bin in spy mode. The macro model's collision error is active in
-       every run. (planned)
+       every run.
    * - R2
      - ``ctl_rst_n`` falls 100 ps after a ``ctl_clk`` edge. With
        synchronous resets the AXI ready outputs stay high until the next
@@ -51,7 +50,9 @@ updated as each one lands.
        domain's synchronized reset, which falls at once.
      - Bench run ``test=resets``, with each reset asserted just before an
        edge while a transfer is offered on every port, and nothing
-       accepted (planned). The four-state check after reset (planned).
+       accepted. The four-state check after reset (``make four-state``),
+       which also requires each ready and valid output to fall in the
+       time step in which its reset asserts.
    * - R3
      - ``ctl_rst_n`` is pulsed after track 20 of a 48-track event.
        ``CTRL.enable`` clears and ``trk_ready`` falls, so the rest of the
@@ -66,7 +67,6 @@ updated as each one lands.
      - Bench run ``test=resets``, with a control reset after track 20 of
        a 48-track event and another during a spy dump, checking the
        framing and that the events after reprogramming are exact.
-       (planned)
    * - R4
      - The ranker's unit clock gate has an enable register that is unknown
        at power-up. If the gate is closed at the first reset edge, the
@@ -75,8 +75,9 @@ updated as each one lands.
      - moderate
      - The enable of every clock gate instantiated through the wrapper is
        forced on while its domain is in reset.
-     - The four-state check after reset, with no control output unknown.
-       (planned)
+     - The four-state check after reset (``make four-state``), with no
+       control output unknown and every instantiated gate open at each
+       reset edge.
    * - R5
      - The chip's divider brings ``ctl_clk`` to its pin about 30 ps after
        ``clk``. A ``clk`` to ``ctl_clk`` path with 20 ps of hold slack in
@@ -89,8 +90,9 @@ updated as each one lands.
        ``ctl_clk`` tree is balanced to the ``clk`` tree.
      - Sign-off timing with the added uncertainty in both modes
        (``constraints/dvf_func.sdc``, ``constraints/dvf_shift.sdc``), and
-       the insertion-delay script reporting the difference between the
-       trees. (planned)
+       the clock-tree report (``make report-clock-trees``), which fails
+       when the mean arrivals of the two trees differ by more than
+       40 ps.
    * - R6
      - The reserved M7 tracks were obstructed in the hand-off LEF as well.
        The chip's router then sees all of them, about 790, blocked over the
@@ -99,10 +101,10 @@ updated as each one lands.
      - Routing blockages on the reserved tracks stand in the block's own
        database only. The hand-off LEF obstructs M7 over the whole block
        except the reserved tracks.
-     - The layer script, checking the routed wires against the
-       reservation and the LEF's open M7 tracks against the same list
-       (planned). The floorplan check in CI, for the M7 blockages
-       (planned).
+     - The layer script (``make check-m7``), checking the routed wires
+       against the reservation and the LEF's open M7 tracks against the
+       same list, seen to fail on a wire moved onto a reserved track.
+       The floorplan check in CI, for the M7 blockages.
    * - R7
      - ``vtx_ready`` taken only into a register cannot stop the output
        register in time. A word is then sent twice, or lost if the egress
@@ -114,7 +116,9 @@ updated as each one lands.
        register.
      - Bench runs ``test=random`` and ``test=axi``, with random stalls on
        both streams and on the AXI response channels, checking that every
-       word and response arrives exactly once. (planned)
+       word and response arrives exactly once, and a phase of
+       ``test=axi`` in which the master holds each ready low until it sees
+       the valid.
    * - R8
      - Two bank pairs take about 62 um, more than the middle third of a
        151 um core. Clock and reset pins at the middle of the south edge
@@ -124,8 +128,9 @@ updated as each one lands.
      - The bank region is about 62 um wide and the western region about
        45 um. The clock and reset pins stand on the south edge just west
        of the south bank pairs, beside the AXI slave.
-     - The floorplan check in CI (pin sides, macro placement, keep-outs)
-       and the placed layout picture. (planned)
+     - The floorplan check in CI (pin sides, macro placement, keep-outs),
+       seen to fail on a rotated macro and a moved pin, and the layout
+       picture in the README.
    * - R9
      - The kit's macro Liberty charges 4 x 1.345 pJ per cycle, about
        6 mW per macro at 1.12 GHz, and sign-off adds the specified 2.5 mW
@@ -135,8 +140,11 @@ updated as each one lands.
      - Power and drop use a run-time copy of the macro Liberty without its
        power tables, so the specified 2.5 mW is the only macro power. The
        figure is marked as an estimate.
-     - Sign-off power and drop runs, with the macro power equal to
-       8 x 2.5 mW. (planned until routing)
+     - Sign-off power and drop runs on the routed layout, reading
+       ``fakeregfile_128x64_nopower.lib`` (made by
+       ``scripts/macro_lib_without_power.py``), so the eight macros add
+       8 x 2.5 mW. Total power fell from 83.1 mW with the kit's tables to
+       33.9 mW.
    * - R10
      - Fill counted from the first accepted track includes about 47
        cycles that a back-to-back event waits in the ingress FIFO, which
@@ -151,7 +159,7 @@ updated as each one lands.
        throughput margin, so it serves the function and is not padding.
      - Bench run ``test=workload``, printing ``FIGURE fill_cycles``, held
        to 672 by the sign-off goal ``bench_fill_cycles``, and
-       ``FIGURE event_cycles``. (planned)
+       ``FIGURE event_cycles``.
 
 Other corrections
 =================

@@ -26,7 +26,18 @@ GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GD
 .PHONY: cts route finish views gds backend backend-checks \
         check-m7 check-slvt report-clock-trees report-update-loop
 
-backend: gds views
+backend: gds views $(BUILD)/fakeregfile_128x64_nopower.lib
+
+# ----------------------------------------------------------------------------
+# Register-file Liberty for power
+# ----------------------------------------------------------------------------
+# Power and drop charge each register file only the 2.5 mW that the
+# specification states, so the kit's placeholder power tables are removed
+# from a run-time copy of its Liberty.
+MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+$(BUILD)/fakeregfile_128x64_nopower.lib: scripts/macro_lib_without_power.py $(MACRO_LIB)
+	$(PYTHON) scripts/macro_lib_without_power.py $(MACRO_LIB) $@
 
 # ----------------------------------------------------------------------------
 # Clock trees and post-tree repair

@@ -24,11 +24,31 @@ name = "shift"
 sdc  = ["constraints/dvf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------------
+# The chains are timed at speed in the functional mode with half a period
+# outside the block, and at the shift clock in the shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.446]
+output_ns = [0.0, 0.446]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The power corner reads a copy of the kit's Liberty without its placeholder
+# power tables, so the 2.5 mW of the limits is the only register-file power.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib   = { typical = "$build/fakeregfile_128x64_nopower.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
