@@ -53,57 +53,6 @@ module dvf_lane (
     assign advance = ~skid_valid;
 
     // ------------------------------------------------------------------------
-    // Radix-4 multiply
-    // ------------------------------------------------------------------------
-    // The track operands are recoded into Booth digits (one, two, neg flags)
-    // when the track is loaded. They stay fixed for 32 points, so the recoding
-    // and its fan-out are kept off the multiply stage.
-    function automatic logic [7:0] booth_one(input logic [15:0] value);
-        logic [16:0] bits;
-        logic [7:0]  one;
-
-        bits = {value, 1'b0};
-        for (int i = 0; i < 8; i++)
-            one[i] = bits[2*i+1] ^ bits[2*i];
-        return one;
-    endfunction
-
-    function automatic logic [7:0] booth_two(input logic [15:0] value);
-        logic [16:0] bits;
-        logic [7:0]  two;
-
-        bits = {value, 1'b0};
-        for (int i = 0; i < 8; i++)
-            two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
-        return two;
-    endfunction
-
-    function automatic logic [7:0] booth_neg(input logic [15:0] value);
-        logic [7:0] neg;
-
-        for (int i = 0; i < 8; i++)
-            neg[i] = value[2*i+1];
-        return neg;
-    endfunction
-
-    // Rows carry an inverted sign bit, and the constant below (minus the sum
-    // of 2^(17 + 2i), modulo 2^31) restores their sign extension.
-    localparam logic [30:0] SIGN_OFFSET = 31'h5556_0000;
-
-    function automatic logic [14:0] floor_product(input logic [7:0] one, input logic [7:0] two,
-                                                  input logic [7:0] neg, input logic [15:0] scale);
-        logic [30:0] sum;
-        logic [16:0] magnitude;
-
-        sum = SIGN_OFFSET;
-        for (int i = 0; i < 8; i++) begin
-            magnitude = ({17{one[i]}} & {1'b0, scale}) | ({17{two[i]}} & {scale, 1'b0});
-            sum       = sum + (31'({~neg[i], magnitude ^ {17{neg[i]}}}) << (2 * i)) + (31'(neg[i]) << (2 * i));
-        end
-        return sum[30:16];
-    endfunction
-
-    // ------------------------------------------------------------------------
     // Radius stepper and constant select
     // ------------------------------------------------------------------------
     // step is the ring whose constants are selected next. It wraps to 0 as
@@ -145,56 +94,45 @@ module dvf_lane (
     // ------------------------------------------------------------------------
     // Track operands
     // ------------------------------------------------------------------------
-    logic [15:0] kappa_in;
-    logic [15:0] d0_in;
-    logic [15:0] tanl_in;
-    logic [7:0]  kappa_one;
-    logic [6:0]  kappa_two;
-    logic [7:0]  kappa_neg;
-    logic [6:0]  d0_one;
-    logic [5:0]  d0_two;
-    logic [6:0]  d0_neg;
-    logic [6:0]  tanl_one;
-    logic [6:0]  tanl_two;
-    logic [6:0]  tanl_neg;
-    logic [11:0] phi0;
-    logic [11:0] z0;
-
-    assign kappa_in = 16'($signed(track[14:0]));
-    assign d0_in    = 16'($signed(track[39:27]));
-    assign tanl_in  = 16'($signed(track[65:52]));
+    logic signed [14:0] kappa;
+    logic signed [12:0] d0;
+    logic signed [13:0] tanl;
+    logic [11:0]        phi0;
+    logic [11:0]        z0;
 
     // The operands load whenever the stepper is free, which keeps start off
     // their enables. A load without start is never used, and the point that
-    // leaves at that edge is still multiplied from the old values. kappa and
-    // d0 have odd widths, so their top digit never reaches two and that flag
-    // is not stored.
+    // leaves at that edge is still multiplied from the old values.
     always_ff @(posedge gclk) begin
         if (free) begin
-            kappa_one <= booth_one(kappa_in);
-            kappa_two <= 7'(booth_two(kappa_in));
-            kappa_neg <= booth_neg(kappa_in);
-            d0_one    <= 7'(booth_one(d0_in));
-            d0_two    <= 6'(booth_two(d0_in));
-            d0_neg    <= 7'(booth_neg(d0_in));
-            tanl_one  <= 7'(booth_one(tanl_in));
-            tanl_two  <= 7'(booth_two(tanl_in));
-            tanl_neg  <= 7'(booth_neg(tanl_in));
-            phi0      <= track[26:15];
-            z0        <= track[51:40];
+            kappa <= track[14:0];
+            d0    <= track[39:27];
+            tanl  <= track[65:52];
+            phi0  <= track[26:15];
+            z0    <= track[51:40];
         end
     end
 
     // ------------------------------------------------------------------------
     // Multiply and floor
     // ------------------------------------------------------------------------
+    // The products stay plain multiplies, because the equivalence proof
+    // cannot follow digit sums written out by hand. Each is exact in its
+    // width, and the arithmetic shift rounds toward minus infinity.
+    logic signed [30:0] product_k;
+    logic signed [28:0] product_d;
+    logic signed [29:0] product_z;
     logic signed [14:0] floor_k;
     logic signed [12:0] floor_d;
     logic signed [13:0] floor_z;
 
-    assign floor_k = floor_product(kappa_one, {1'b0, kappa_two}, kappa_neg, scale_k);
-    assign floor_d = 13'(floor_product({1'b0, d0_one}, {2'b0, d0_two}, {1'b0, d0_neg}, scale_d));
-    assign floor_z = 14'(floor_product({1'b0, tanl_one}, {1'b0, tanl_two}, {1'b0, tanl_neg}, scale_z));
+    assign product_k = kappa * $signed({1'b0, scale_k});
+    assign product_d = d0 * $signed({1'b0, scale_d});
+    assign product_z = tanl * $signed({1'b0, scale_z});
+
+    assign floor_k = 15'(product_k >>> 16);
+    assign floor_d = 13'(product_d >>> 16);
+    assign floor_z = 14'(product_z >>> 16);
 
     logic               term_valid;
     logic [4:0]         term_ring;
