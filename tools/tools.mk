@@ -21,7 +21,8 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl out=$(BUILD) lanes=$(LANES) threads=$(
 
 PNR_RUN   = $(PNR_TOOL) -exit
 
-EQUIV_RUN = tools/eqcheck.sh $(BUILD) $(LANES) $(RTL)
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_RUN     = $(EQUIV_SCRIPT) $(BUILD) $(LANES) $(RTL)
 
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init
 
