@@ -20,7 +20,7 @@ SDC_SHIFT := constraints/dvf_shift.sdc
 FLOW_BASE := flow/settings.tcl flow/common.tcl
 FLOW_ENV   = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(PLACE_THREADS)
 
-.PHONY: all synth floorplan place check image eqcheck early ci-flow clean FORCE
+.PHONY: all synth floorplan place check image equiv early ci-flow clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -97,18 +97,18 @@ image: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
-eqcheck: $(BUILD)/eqcheck.done
+equiv: $(BUILD)/equiv.done
 
-$(BUILD)/eqcheck.inputs: $(BUILD)/place.done FORCE
-	$(call inputs,$(BUILD)/1_synth.v $(BUILD)/3_place.v $(RTL) tools/eqcheck.sh tools/tools.mk,LANES=$(LANES))
+$(BUILD)/equiv.inputs: $(BUILD)/place.done FORCE
+	$(call inputs,$(BUILD)/1_synth.v $(BUILD)/3_place.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk,LANES=$(LANES))
 
-$(BUILD)/eqcheck.done: $(BUILD)/eqcheck.inputs
-	$(call step,eqcheck,$(EQUIV_RUN))
+$(BUILD)/equiv.done: $(BUILD)/equiv.inputs
+	$(call step,equiv,$(EQUIV_RUN))
 
 early: $(BUILD)/place.done
 	$(EARLY_RUN) $(BUILD)/3_place.def
 
-ci-flow: place check image eqcheck early
+ci-flow: place check image equiv early
 
 # ----------------------------------------------------------------------------
 # Model, bench and sign-off
