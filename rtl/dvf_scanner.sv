@@ -444,9 +444,14 @@ module dvf_scanner (
             fifo[fifo_write] <= {spy_push_last, push_word};
     end
 
+    // The pointer never passes the last entry, but its code space does, and
+    // an unguarded read there is unknown to the equivalence proof.
+    logic [32:0] fifo_head;
+
+    assign fifo_head = (fifo_read < 3'(SPY_DEPTH)) ? fifo[fifo_read] : fifo[0];
     assign spy_valid = (fifo_count != 3'd0);
-    assign spy_word  = fifo[fifo_read][31:0];
-    assign spy_last  = fifo[fifo_read][32];
+    assign spy_word  = fifo_head[31:0];
+    assign spy_last  = fifo_head[32];
 
     // ------------------------------------------------------------------------
     // Status
