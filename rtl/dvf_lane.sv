@@ -97,19 +97,21 @@ module dvf_lane (
     logic signed [14:0] kappa;
     logic signed [12:0] d0;
     logic signed [13:0] tanl;
-    logic [11:0]        phi0;
-    logic [11:0]        z0;
+    logic signed [16:0] phi_base;
+    logic signed [16:0] z_base;
 
     // The operands load whenever the stepper is free, which keeps start off
     // their enables. A load without start is never used, and the point that
-    // leaves at that edge is still multiplied from the old values.
+    // leaves at that edge is still multiplied from the old values. The
+    // binning origins are subtracted here, once a track, so the ctl_clk
+    // registers reach only these registers and not the binning stage.
     always_ff @(posedge gclk) begin
         if (free) begin
             kappa <= track[14:0];
             d0    <= track[39:27];
             tanl  <= track[65:52];
-            phi0  <= track[26:15];
-            z0    <= track[51:40];
+            phi_base <= 17'($signed(track[26:15])) - 17'($signed(phi_origin));
+            z_base   <= 17'($signed(track[51:40])) - 17'($signed(z_origin));
         end
     end
 
@@ -139,8 +141,8 @@ module dvf_lane (
     logic signed [14:0] term_k;
     logic signed [12:0] term_d;
     logic signed [13:0] term_z;
-    logic signed [11:0] term_phi0;
-    logic signed [11:0] term_z0;
+    logic signed [16:0] term_phi_base;
+    logic signed [16:0] term_z_base;
 
     always_ff @(posedge gclk) begin
         if (!rst_n)
@@ -155,8 +157,8 @@ module dvf_lane (
             term_k    <= floor_k;
             term_d    <= floor_d;
             term_z    <= floor_z;
-            term_phi0 <= phi0;
-            term_z0   <= z0;
+            term_phi_base <= phi_base;
+            term_z_base   <= z_base;
         end
     end
 
@@ -170,8 +172,8 @@ module dvf_lane (
     logic [15:0]        z_scaled;
     logic               in_sector;
 
-    assign phi_diff = 17'(term_phi0) - 17'(term_k) - 17'(term_d) - 17'($signed(phi_origin));
-    assign z_diff   = 17'(term_z0) + 17'(term_z) - 17'($signed(z_origin));
+    assign phi_diff = term_phi_base - 17'(term_k) - 17'(term_d);
+    assign z_diff   = term_z_base + 17'(term_z);
 
     assign phi_scaled = phi_diff[15:0] >> phi_shift;
     assign z_scaled   = z_diff[15:0] >> z_shift;
