@@ -95,10 +95,12 @@ puts "route: $reserved_count reserved $reserved_layer tracks, all blocked"
 # ----------------------------------------------------------------------------
 # M2 loses most to pin access in the ASAP7 rows, M3 some. Above M3 the cut
 # stays small, because the scanner's buses cross the band between the banks.
+# At 0.45 and 0.40 on M2 single-track overflows were left on edges that the
+# router reported as still holding free tracks, so M2 keeps 0.35.
 set congestion_report $build_dir/reports/route_congestion.rpt
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M2    0.35
 set_global_routing_layer_adjustment M3    0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
