@@ -105,7 +105,7 @@ $(BUILD)/equiv.inputs: $(BUILD)/place.done FORCE
 $(BUILD)/equiv.done: $(BUILD)/equiv.inputs
 	$(call step,equiv,$(EQUIV_RUN))
 
-early: $(BUILD)/place.done
+early: $(BUILD)/place.done $(BUILD)/fakeregfile_128x64_nopower.lib
 	$(EARLY_RUN) $(BUILD)/3_place.def
 
 ci-flow: place check image equiv early
