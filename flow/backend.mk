@@ -23,7 +23,7 @@ GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GD
           $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
           --allow-empty $(GDS_ALLOW_EMPTY) --top dvf --out $(BUILD)/6_final.gds
 
-.PHONY: cts route finish views gds backend backend-checks \
+.PHONY: cts route finish views gds backend backend-checks layout-image \
         check-m7 check-slvt report-clock-trees report-update-loop
 
 backend: gds views $(BUILD)/fakeregfile_128x64_nopower.lib
@@ -115,3 +115,12 @@ report-update-loop: $(BUILD)/finish.done
 	@DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
 	  $(FLOW_ENV) $(PNR_RUN) scripts/report_update_loop.tcl 2>&1 | tee $(BUILD)/reports/update_loop.rpt | grep -v '^\[\|^read\|^wrote'; \
 	  exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# The README's picture, doc/layout.png, is a copy of this file.
+layout-image: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/finish.done flow/image.tcl
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 $(IMAGE_RUN) flow/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
