@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}] $core_grid]
 set core_width  [expr {$core_height * $core_aspect}]
 set core_x0     $core_margin_x
 set core_y0     $core_margin_y

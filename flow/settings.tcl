@@ -40,13 +40,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* D
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized cell and macro area. Margins keep
-# the die at the same 3:2 ratio and put the core edges on a 2.16 um grid,
-# which is both a whole number of rows (0.27) and of M4 tracks (0.048), so
-# macros flush with the core edge have their pins on track.
+# The outline is frozen with the RTL. Its core was sized for 54% starting
+# utilization of the frozen netlist (5,700.7 um2 of cells and 2,247.2 um2 of
+# macros), with the height snapped to a 2.16 um grid, which is both a whole
+# number of rows (0.27) and of M4 tracks (0.048), so macros flush with the
+# core edge have their pins on track. That gives 53.7%. Margins keep the die
+# at the same 3:2 ratio: 155.52 x 103.68 um, 16,124.3 um2.
 set core_utilization 0.54
 set core_aspect      1.5
 set core_grid        2.16
+set core_height      99.36
 set core_margin_x    3.24
 set core_margin_y    2.16
 
