@@ -507,6 +507,13 @@ def case_axi():
     for address in addresses:
         case.check(address)
 
+    # registers whose word addresses share the low five bits stay apart,
+    # whichever of them is written last
+    for address in reversed(addresses):
+        case.write(address, rng.getrandbits(32))
+    for address in addresses:
+        case.check(address)
+
     # address bits 1 and 0 are ignored
     case.write(dvf.THRESHOLD | 3, 0x5A)
     case.check(dvf.THRESHOLD | 1)
