@@ -379,8 +379,8 @@ core height, (15,272 / 1.5) ^ 0.5              100.9 um
 core width, 1.5 x 100.9                        151.4 um
 =============================================  ===========
 
-The core is therefore about 151 x 101 um. This figure is replaced by the
-synthesized area of the frozen RTL at RTL freeze.
+The core is therefore about 151 x 101 um. Section 11 gives the outline
+of the frozen RTL, 149.04 x 99.36 um.
 
 Floorplan
 =========
@@ -543,6 +543,29 @@ at 1, and the buffer tree and chains are timed in that mode.
 RTL freeze
 ==========
 
-The RTL and the outline are not yet frozen. At freeze this section gives
-the frozen RTL revision, the chosen ``LANES``, the synthesized area and
-the outline that replaces the estimate of section 6.5.
+The RTL and the outline are frozen at the commit that carries this
+section. ``LANES`` is 5. A later RTL change needs a reason from a report,
+a review or a failing test. The frozen netlist gives the outline below,
+which replaces the estimate of section 6.5 and is a fixed setting of the
+floorplan stage.
+
+=============================================  =============
+Quantity                                       Value
+=============================================  =============
+standard cells of the frozen netlist           5,700.7 um2
+macros, 8 x 8.36 x 33.6                        2,247.2 um2
+core height, snapped to the 2.16 um grid       99.36 um
+core width, 1.5 x 99.36                        149.04 um
+starting utilization                           53.7%
+die, core plus 3.24 um and 2.16 um margins     155.52 x 103.68 um
+die area                                       16,124.3 um2
+=============================================  =============
+
+The last RTL changes before the freeze each came from a report or a test:
+the lane products written as plain multiplies and the spy FIFO read
+guarded, so the equivalence proof closes; the binning origins subtracted
+when a track loads, after sign-off found setup misses on the
+configuration-to-lane paths; ``vtx_last`` gated with ``vtx_valid``, after
+the four-state check found it unknown after reset; and the reset
+synchronizers' test bypass built from library cells, after the crossing
+search found the raw reset pins on the reset nets.
