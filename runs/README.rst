@@ -35,3 +35,31 @@ Run 3's layout was built with constraint edits that were committed right
 after it, in ``42cce39``. Runs 1, 2 and 4 give the synthesized cell area;
 runs 3 and 5 the placed area that sign-off reports. Run 1 gives the
 synthesized area of three and five lanes.
+
+Checks seen to fail
+===================
+
+Each of the project's own checks was run once on a bad input and failed,
+as listed below.
+
+==================================  ========================================  =============================================
+Check                               Bad input                                 Output
+==================================  ========================================  =============================================
+floorplan check                     placed DEF with one macro turned to N     ``check: 3 faults``, exit 1
+                                    and ``trk_data[5]`` moved to the east
+                                    edge
+``check_m7_reservation.py``         final DEF with one M7 wire moved onto a   ``FAIL: 1 M7 shapes of 1 nets lie on
+                                    reserved track; a LEF with M7 blocked     reserved tracks``; ``the abstract blocks
+                                    everywhere                                810 reserved tracks``; exit 1
+``report_update_loop.tcl``          a multicycle path added on a stage C      the exception is reported on the loop,
+                                    register                                  exit 1
+``report_clock_trees.tcl``          the placed database, before the tree      ``FAIL: the trees' mean insertion differs
+                                                                              by 2052.1 ps, over 40 ps``, exit 1
+``check_slvt_share.py``             run 5's DEF with a limit of 5%            ``FAIL: SLVT share 9.3% is over 5%``,
+                                                                              exit 1
+``macro_lib_without_power.py``      a copy that has no power tables left      ``no internal_power group``, exit 1
+four-state check                    clock-gate wrapper without the reset      ``clock gates: 0 of 7``; ``trk_ready is 1
+                                    force-on; ``trk_ready`` not gated         1 ps after the reset asserted``; exit 1
+scan flush                          netlist with two SI nets of chain 3       ``125 of 257 bits arrive``, exit 1
+                                    swapped
+==================================  ========================================  =============================================
