@@ -69,38 +69,63 @@ Clocks and resets
 must deliver each ``ctl_clk`` edge within 40 ps of the coinciding ``clk``
 edge at the pins.
 
-Each reset input asserts asynchronously and is released inside the block
-through a two-stage synchronizer of its own clock. While a reset is
-asserted, and for two edges of its clock after it is released, every valid
-and ready output of that domain is low. Each reset acts on its own domain
-only, except that the AXI ready outputs also stay low during a core reset.
-With ``scan_mode`` at 1 the synchronizers are bypassed for scan test, so
-each reset input acts on its domain directly and its release takes effect
+Each reset input may be asserted and released at any time. Inside the
+block both edges pass through a two-stage synchronizer in every clock
+domain that the reset affects, so the block sees a reset only at its
+clock edges and no output changes between them. Let edge 1 be the first
+rising edge after a reset input falls. The valid and ready outputs of
+the domain are cleared at edge 3, and the logic behind them is reset at
+edge 4. A transfer at edge 3 or earlier is taken as in normal operation,
+and the reset then discards whatever it carried. The release passes the
+same synchronizer, so the outputs may rise again from the third edge
+after the reset input rises and the logic runs from the fourth. A reset
+input must be held low for at least four edges of ``ctl_clk`` with both
+clocks running.
+
+Each reset acts on its own domain only, except that the AXI ready
+outputs also stay low during a core reset. For that purpose ``rst_n`` has
+a synchronizer of its own on ``ctl_clk``, so those readies fall at the
+third ``ctl_clk`` edge after ``rst_n`` falls. With ``scan_mode`` at 1 the
+synchronizers are bypassed for scan test, so each reset input acts on its
+domain directly. The valid and ready outputs then clear at the first edge
+of their clock after the reset input falls, and the release takes effect
 at the next edge. A reset must then cover at least one edge of its
-clock, and the valid and ready outputs are low only while it is asserted.
-The block otherwise works as in the functional mode while ``scan_en`` is
-0.
+clock. The block otherwise works
+as in the functional mode while ``scan_en`` is 0.
 
 ================  ==========================================================
 Reset             Effect of this reset alone
 ================  ==========================================================
 ``rst_n``         The ingress, lanes, arbiter, banks, scanner, ranker,
                   egress, the event number and every counter return to
-                  their idle or zero state. ``vtx_valid`` falls at once, so
-                  a list in progress is cut without its last word. Both
-                  histogram copies are then cleared, which takes 128
+                  their idle or zero state. ``vtx_valid`` falls at edge 3,
+                  so a list in progress is cut without its last word.
+                  Both histogram copies are then cleared, which takes 128
                   ``clk`` cycles after release, and ``trk_ready`` stays low
-                  until the clearing ends. ``axi_awready``, ``axi_wready``
+                  until the clearing ends. The track beats that follow
+                  form events as usual, so the beats that remain of an
+                  event cut by the reset, up to its end-of-event beat,
+                  are taken as one event. The vertex list of the first
+                  event after the reset carries the restart flag (section
+                  5.1), so a receiver can discard it together with any
+                  list cut before it. ``axi_awready``, ``axi_wready``
                   and ``axi_arready`` are low while the core is in reset.
-                  The configuration registers keep their values.
+                  An AXI access accepted before they fall completes
+                  normally. The configuration registers keep their
+                  values.
 ``ctl_rst_n``     The AXI slave and every configuration register return to
                   their reset values, so ``CTRL.enable`` clears. A
-                  response that was pending is lost. The ingress samples
-                  ``CTRL.enable`` only between events, so an event that has
-                  begun still accepts its remaining tracks and its
-                  end-of-event beat, and its list is sent well formed with
-                  counts that are not specified. ``trk_ready`` then stays
-                  low until ``CTRL.enable`` is set again.
+                  response not taken by edge 3 is withdrawn there, and an
+                  access accepted at edges 1 to 3 leaves no lasting effect,
+                  although its response can still appear before edge 3.
+                  The AXI master is therefore expected to share this
+                  reset. The
+                  ingress samples ``CTRL.enable`` only between events, so
+                  an event that has begun still accepts its remaining
+                  tracks and its end-of-event beat, and its list is sent
+                  well formed with counts that are not specified.
+                  ``trk_ready`` then stays low until ``CTRL.enable`` is
+                  set again.
 ================  ==========================================================
 
 Track input
@@ -211,11 +236,15 @@ bin        11:0    bin index {z[1:0], ring[4:0], phi[4:0]}; 0 in a no-vertex wor
 count      19:12   count of the bin; 0 in a no-vertex word
 event      27:20   low eight bits of the event number
 none       28      1 in a no-vertex word, else 0
-reserved   31:29   always 0
+restart    29      1 in every word of the first event after a core reset
+reserved   31:30   always 0
 =========  ======  ============================================================
 
 The event number is 0 for the first event after a core reset and
-increases by one for each event, empty events included.
+increases by one for each event, empty events included. The restart flag
+marks the list of that first event, whose tracks may be the remainder of
+an event cut by the reset. A spy word has no spare bit, so a spy dump
+carries no restart flag.
 
 Spy mode
 --------
@@ -263,6 +292,7 @@ Register                 Addr   Type  Fields
 ``THRESHOLD``            0x004  rw    [7:0] least count of a vertex
 ``PHI_BINNING``          0x008  rw    [15:0] ``origin`` (signed); [19:16] ``shift``
 ``Z_BINNING``            0x00C  rw    [15:0] ``origin`` (signed); [19:16] ``shift``
+``STATUS``               0x010  ro    [0] ``idle``: no accepted event is still filling
 ``EVENT_COUNT``          0x040  ro    events closed (end-of-event beats processed)
 ``TRACK_COUNT``          0x044  ro    track beats accepted
 ``VOTE_COUNT``           0x048  ro    votes written into the histogram
@@ -275,6 +305,17 @@ Register                 Addr   Type  Fields
 ``RADIUS_T[r]``          0x180  rw    [15:0] ``C[r]``; for r = 0 to 31
                          + 4r
 =======================  =====  ====  ===============================================
+
+``STATUS.idle`` is 1 when no track beat is held in the block, no event
+has begun at the track port without its end-of-event beat, every vote has
+been written, and the last event has passed its copy swap. It is set
+during a core reset. A read of ``STATUS`` that is issued after the
+response to the write that clears ``CTRL.enable`` sees every beat that
+was accepted before the enable took effect. To change the radius
+constants, the binning or the threshold between events, software clears
+``CTRL.enable``, waits until ``STATUS.idle`` reads 1, writes the
+registers and sets ``CTRL.enable`` again. Every event accepted after that
+is exact.
 
 ``STALL_COUNT`` adds, in each ``clk`` cycle, the number of lanes that hold
 a vote that the arbiter does not take in that cycle. Its value depends on
@@ -313,9 +354,20 @@ Write to ``THRESHOLD`` or ``CTRL.spy``  Each event uses the values in force
                                         completes uses the new value.
 Write to ``CTRL.enable``                Sampled only between events. Clearing
                                         it lets the event in progress finish.
+                                        The end-of-event beat that closes it
+                                        lowers ``trk_ready`` at its own edge,
+                                        so no beat of the next event is taken
+                                        while the enable is clear.
 ``rst_n`` during an event               See section 2. The list in progress
                                         is cut, and the counts of events
                                         accepted after the reset are exact.
+                                        The first list after the reset
+                                        carries the restart flag.
+Counter read and ``rst_n``              A read accepted before the AXI
+                                        readies fall is answered. It returns
+                                        the counter as it stands at the next
+                                        ``ctl_clk`` edge, which is either its
+                                        value before the reset or 0.
 ``ctl_rst_n`` during an event           See section 2. The event finishes
                                         with a well-formed list or spy dump.
 ======================================  ==========================================
