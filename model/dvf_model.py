@@ -23,6 +23,7 @@ CTRL        = 0x000
 THRESHOLD   = 0x004
 PHI_BINNING = 0x008
 Z_BINNING   = 0x00C
+STATUS      = 0x010
 EVENT_COUNT = 0x040
 TRACK_COUNT = 0x044
 VOTE_COUNT  = 0x048
@@ -46,7 +47,9 @@ for _ring in range(RINGS):
     READ_WRITE_MASKS[RADIUS_KD + 4 * _ring] = 0xFFFF_FFFF
     READ_WRITE_MASKS[RADIUS_T + 4 * _ring] = 0x0000_FFFF
 
-UNMODELLED = (STALL_COUNT, FILL_LAST, FILL_MAX)
+# STATUS.idle depends on when the last vote is written, which this model
+# does not time.
+UNMODELLED = (STATUS, STALL_COUNT, FILL_LAST, FILL_MAX)
 
 # ----------------------------------------------------------------------------
 # Track word
@@ -207,12 +210,16 @@ def rank(histogram, vertices):
 # Output words, as {vtx_last, vtx_data}
 # ----------------------------------------------------------------------------
 LAST = 1 << 32
+NO_VERTEX = 1 << 28
+RESTART = 1 << 29
 
 
-def vertex_words(histogram, ranked, event_number):
+def vertex_words(histogram, ranked, event_number, restart=False):
     event_field = (event_number & 0xFF) << 20
+    if restart:
+        event_field |= RESTART
     if not ranked:
-        return [LAST | (1 << 28) | event_field]
+        return [LAST | NO_VERTEX | event_field]
     words = [index | (histogram[index] << 12) | event_field for index in ranked]
     words[-1] |= LAST
     return words
@@ -230,11 +237,11 @@ def spy_words(histogram):
     return words
 
 
-def event_words(histogram, threshold, spy, event_number):
+def event_words(histogram, threshold, spy, event_number, restart=False):
     if spy:
         return spy_words(histogram)
     ranked = rank(histogram, find_vertices(histogram, threshold))
-    return vertex_words(histogram, ranked, event_number)
+    return vertex_words(histogram, ranked, event_number, restart)
 
 
 # ----------------------------------------------------------------------------
@@ -254,6 +261,7 @@ class Finder:
         self.vote_count = 0
         self.drop_count = 0
         self.event_number = 0
+        self.restart = True
         self.histogram = [0] * BINS
         self.event_open = False
         self.event_tracks = 0
@@ -325,7 +333,8 @@ class Finder:
 
         spy = bool(self.registers[CTRL] & CTRL_SPY)
         threshold = self.registers[THRESHOLD]
-        words = event_words(self.histogram, threshold, spy, self.event_number)
+        words = event_words(self.histogram, threshold, spy, self.event_number, self.restart)
+        self.restart = False
         self.histogram = [0] * BINS
         self.event_count += 1
         self.event_number += 1

@@ -20,6 +20,8 @@ KIND_BEAT  = 1
 KIND_WRITE = 2
 KIND_READ  = 3
 KIND_QUIET = 4
+KIND_CORE_RESET    = 5
+KIND_CONTROL_RESET = 6
 
 # ----------------------------------------------------------------------------
 # Units and radius table
@@ -297,6 +299,16 @@ class Case:
     def quiet(self):
         self.records.append(KIND_QUIET << 76)
 
+    # The testbench places a reset at its record, or for a control reset
+    # anywhere in the event before it, whose counts are then not checked.
+    def core_reset(self):
+        self.finder.core_reset()
+        self.records.append(KIND_CORE_RESET << 76)
+
+    def control_reset(self):
+        self.finder.control_reset()
+        self.records.append(KIND_CONTROL_RESET << 76)
+
     def configure(self, config):
         for address, value in config.register_values():
             self.write(address, value)
@@ -521,7 +533,7 @@ def case_axi():
     case.check(dvf.RADIUS_T + 4 * 7 + 3)
 
     # unused and read-only addresses
-    for address in (0x010, 0x03C, 0x05C, 0x060, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC):
+    for address in (0x014, 0x03C, 0x05C, 0x060, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC):
         case.write(address, 0xFFFF_FFFF)
         case.check(address)
     for address in (dvf.EVENT_COUNT, dvf.TRACK_COUNT, dvf.VOTE_COUNT, dvf.DROP_COUNT):
@@ -685,8 +697,69 @@ def case_binning():
     return case
 
 
+# Event 0 is still being sent when the core reset comes after track 20 of
+# event 1. The remaining 28 tracks of event 1 then form event 0 again, with
+# the restart flag, and events 1 to 3 follow without it.
+def case_restart():
+    case = Case("restart", 909)
+    rng = case.rng
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+
+    listed = len(case.words)
+    case.event(physics_event(rng, config, 48))
+    if len(case.words) - listed < 3:
+        raise ValueError("restart: event 0 must send three words or more")
+
+    cut = physics_event(rng, config, 48)
+    for track in cut[:20]:
+        case.track(track)
+    case.core_reset()
+    case.event(cut[20:])
+
+    for size in (48, 24, 0):
+        case.event(physics_event(rng, config, size))
+    case.check_counters()
+    return case
+
+
+# Event 1 is followed at once by event 2, and CTRL.enable is cleared during
+# event 1, so event 2 waits for a new radius table, binning and threshold.
+# Event 3 is cut by a control reset and event 4 runs on a third setup.
+def case_gap():
+    case = Case("gap", 1010)
+    rng = case.rng
+    first = nominal_config()
+    case.configure(first)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+    for _ in range(2):
+        case.event(physics_event(rng, first, 48))
+
+    # new setup after the enable is cleared
+    case.write(dvf.CTRL, 0)
+    second = jittered_config(rng)
+    case.configure(second)
+    case.write(dvf.THRESHOLD, 3)
+    case.control()
+    case.event(physics_event(rng, second, 48))
+    case.check_counters()
+
+    # new setup after a control reset
+    case.event(physics_event(rng, second, 48))
+    case.control_reset()
+    third = jittered_config(rng)
+    case.configure(third)
+    case.write(dvf.THRESHOLD, 1)
+    case.control()
+    case.event(physics_event(rng, third, 48))
+    return case
+
+
 CASE_BUILDERS = [case_random, case_workload, case_spy, case_r1, case_corner, case_axi,
-                 case_peaks, case_binning]
+                 case_peaks, case_binning, case_restart, case_gap]
 
 README = """\
 ==========

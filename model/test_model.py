@@ -201,6 +201,19 @@ def check_event_numbers(expected):
     assert numbers == expected
 
 
+def check_restart_flags(expected):
+    finder = straight_finder()
+    flags = []
+    for reset, spy in ((False, False), (False, False), (True, True), (False, False), (True, False), (False, False)):
+        if reset:
+            finder.core_reset()
+        finder.write(dvf.CTRL, dvf.CTRL_ENABLE | (dvf.CTRL_SPY if spy else 0))
+        words = finder.beat(straight(4, 1), eoe=False) + finder.beat(0, eoe=True)
+        if not spy:
+            flags.append(int(all(word & dvf.RESTART for word in words)))
+    assert flags == expected
+
+
 def check_registers(expected):
     finder = dvf.Finder()
     finder.write(dvf.CTRL, 0xFFFF_FFFF)
@@ -263,6 +276,10 @@ def replay(name):
             finder.write(address, data)
         elif kind == gen_cases.KIND_READ:
             assert finder.read(address) == data, f"{name}: read of 0x{address:03x}"
+        elif kind == gen_cases.KIND_CORE_RESET:
+            finder.core_reset()
+        elif kind == gen_cases.KIND_CONTROL_RESET:
+            finder.control_reset()
         else:
             assert kind == gen_cases.KIND_QUIET
     return words
@@ -302,10 +319,12 @@ CHECKS = [
     (check_ranking, RANKING_GOOD, sorted(RANKING_GOOD)),
     (check_vertex_words, [0x0A32C5A7, 0x1_0A301042, 0x1_1FF00000], [0x0A32C5A7, 0x0A301042, 0x1_1FF00000]),
     (check_spy_words, (1024, 0x0403_0201, 0, LAST | 0xFF00_0000), (1024, 0x0102_0304, 0, 0xFF00_0000)),
-    (check_threshold_at_end_of_event, [LAST | 3 << 12 | dvf.bin_index(1, 0, 4)], [LAST | 1 << 28]),
+    (check_threshold_at_end_of_event, [LAST | dvf.RESTART | 3 << 12 | dvf.bin_index(1, 0, 4)],
+     [LAST | dvf.RESTART | dvf.NO_VERTEX]),
     (check_spy_per_event, [1024, 1], [1, 1]),
     (check_counters, (2, 4, 64, 64), (2, 4, 128, 0)),
     (check_event_numbers, [0, 1, 0, 1], [0, 1, 2, 3]),
+    (check_restart_flags, [1, 0, 0, 1, 0], [1, 0, 0, 0, 0]),
     (check_registers, (3, 0xFFFFF, 0xFF, 0x0034_5600, 0xBEEF, 0, 0),
      (3, 0xFFFF_FFFF, 0x1FF, 0x1234_5678, 0xDEAD_BEEF, 0, 0)),
     (check_guards, (True, False, True, True), (True, True, True, True)),
@@ -328,3 +347,26 @@ def test_wrong_value_fails(check, right, wrong):
 
 def test_r1_events_meet_on_one_word():
     gen_cases.check_r1_events()
+
+
+def test_restart_remainder_stands_alone():
+    # The beats after the core reset give the words of a new block that
+    # sees only those beats, with the same setup.
+    records = [int(line, 16) for line in (gen_cases.CASES / "restart.stim.hex").read_text().split()][1:]
+    kinds = [record >> 76 for record in records]
+    cut = kinds.index(gen_cases.KIND_CORE_RESET)
+    finder = dvf.Finder()
+    for record in records[:cut]:
+        if record >> 76 == gen_cases.KIND_WRITE:
+            finder.write(record >> 32 & 0xFFF, record & 0xFFFF_FFFF)
+    words = []
+    for record in records[cut + 1:]:
+        if record >> 76 != gen_cases.KIND_BEAT:
+            continue
+        words += finder.beat(record & ((1 << 66) - 1), eoe=bool(record >> 66 & 1))
+        if words and words[-1] & dvf.LAST:
+            break
+    expected = [int(line, 16) for line in (gen_cases.CASES / "restart.expect.hex").read_text().split()][1:]
+    first_list = next(i for i, word in enumerate(expected) if word & dvf.LAST) + 1
+    assert words == expected[first_list:first_list + len(words)]
+    assert all(word & dvf.RESTART for word in words)
