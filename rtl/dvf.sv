@@ -56,32 +56,39 @@ module dvf #(
     // ------------------------------------------------------------------------
     // Reset synchronizers
     // ------------------------------------------------------------------------
+    logic core_port_rst_n;
     logic core_rst_n;
     logic core_rst_ctl_n;
+    logic ctl_port_rst_n;
     logic ctl_rst_sync_n;
 
     dvf_reset_sync u_core_rst (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (core_rst_n)
+        .clk        (clk),
+        .rst_in_n   (rst_n),
+        .scan_mode  (scan_mode),
+        .port_rst_n (core_port_rst_n),
+        .rst_out_n  (core_rst_n)
     );
 
     // The AXI readies must fall with a core reset. Taking it through a
     // ctl_clk synchronizer keeps the 700 ps AXI output budget clear of
     // clk-launched paths.
-    dvf_reset_sync u_core_rst_ctl (
-        .clk       (ctl_clk),
-        .rst_in_n  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (core_rst_ctl_n)
+    dvf_reset_sync #(
+        .LOGIC_STAGE (1'b0)
+    ) u_core_rst_ctl (
+        .clk        (ctl_clk),
+        .rst_in_n   (rst_n),
+        .scan_mode  (scan_mode),
+        .port_rst_n (core_rst_ctl_n),
+        .rst_out_n  ()
     );
 
     dvf_reset_sync u_ctl_rst (
-        .clk       (ctl_clk),
-        .rst_in_n  (ctl_rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (ctl_rst_sync_n)
+        .clk        (ctl_clk),
+        .rst_in_n   (ctl_rst_n),
+        .scan_mode  (scan_mode),
+        .port_rst_n (ctl_port_rst_n),
+        .rst_out_n  (ctl_rst_sync_n)
     );
 
     // Chains are stitched after synthesis
@@ -115,10 +122,12 @@ module dvf #(
     logic [31:0]   cnt_stalls;
     logic [31:0]   fill_last;
     logic [31:0]   fill_max;
+    logic          status_idle;
 
     dvf_axi_slave u_axi (
         .ctl_clk     (ctl_clk),
         .ctl_rst_n   (ctl_rst_sync_n),
+        .port_rst_n  (ctl_port_rst_n),
         .core_rst_n  (core_rst_ctl_n),
         .axi_awvalid (axi_awvalid),
         .axi_awready (axi_awready),
@@ -149,7 +158,8 @@ module dvf #(
         .cnt_drops   (cnt_drops),
         .cnt_stalls  (cnt_stalls),
         .fill_last   (fill_last),
-        .fill_max    (fill_max)
+        .fill_max    (fill_max),
+        .status_idle (status_idle)
     );
 
     dvf_radius_table u_table (
@@ -186,6 +196,8 @@ module dvf #(
     logic          spy_event;
     logic [7:0]    threshold_event;
     logic [7:0]    event_number;
+    logic          event_restart;
+    logic          ingress_idle;
     logic          init_clear;
     logic [6:0]    init_addr;
     logic [BANKS-1:0] bank_write;
@@ -198,6 +210,7 @@ module dvf #(
         .cfg_threshold   (cfg_threshold),
         .event_done      (event_done),
         .first_dispatch  (first_dispatch),
+        .ingress_idle    (ingress_idle),
         .bank_write      (bank_write),
         .readout_idle    (readout_idle),
         .fill_copy       (fill_copy),
@@ -206,6 +219,8 @@ module dvf #(
         .spy_event       (spy_event),
         .threshold_event (threshold_event),
         .event_number    (event_number),
+        .event_restart   (event_restart),
+        .status_idle     (status_idle),
         .init_clear      (init_clear),
         .init_addr       (init_addr),
         .fill_last       (fill_last),
@@ -229,6 +244,7 @@ module dvf #(
     ) u_ingress (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .port_rst_n     (core_port_rst_n),
         .trk_valid      (trk_valid),
         .trk_ready      (trk_ready),
         .trk_data       (trk_data[65:0]),
@@ -241,7 +257,8 @@ module dvf #(
         .lane_track     (lane_track),
         .first_dispatch (first_dispatch),
         .event_done     (event_done),
-        .track_accepted (track_accepted)
+        .track_accepted (track_accepted),
+        .idle           (ingress_idle)
     );
 
     // ------------------------------------------------------------------------
@@ -339,11 +356,13 @@ module dvf #(
     dvf_readout u_readout (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .port_rst_n   (core_port_rst_n),
         .scan_en      (scan_en),
         .start        (scan_start),
         .spy          (spy_event),
         .threshold    (threshold_event),
         .event_number (event_number),
+        .restart      (event_restart),
         .idle         (readout_idle),
         .scan_ren     (scan_ren),
         .scan_addr    (scan_addr),

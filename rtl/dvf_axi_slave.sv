@@ -6,6 +6,7 @@
 module dvf_axi_slave (
     input  logic        ctl_clk,
     input  logic        ctl_rst_n,
+    input  logic        port_rst_n,
     input  logic        core_rst_n,
 
     // AXI4-Lite
@@ -46,11 +47,13 @@ module dvf_axi_slave (
     input  logic [31:0] cnt_drops,
     input  logic [31:0] cnt_stalls,
     input  logic [31:0] fill_last,
-    input  logic [31:0] fill_max
+    input  logic [31:0] fill_max,
+    input  logic        status_idle
 );
 
     // Words 0x10 to 0x17 (bytes 0x040 to 0x05C)
     localparam logic [6:0] COUNTER_BLOCK = 7'h02;
+    localparam logic [9:0] STATUS_WORD   = 10'h004;
 
     logic write_room;
     logic read_room;
@@ -66,9 +69,9 @@ module dvf_axi_slave (
     logic write_fire;
     logic read_fire;
 
-    assign axi_awready = write_ready_q & ctl_rst_n & core_rst_n;
-    assign axi_wready  = write_ready_q & ctl_rst_n & core_rst_n;
-    assign axi_arready = read_ready_q & ctl_rst_n & core_rst_n;
+    assign axi_awready = write_ready_q;
+    assign axi_wready  = write_ready_q;
+    assign axi_arready = read_ready_q;
 
     assign write_fire = axi_awvalid & axi_wvalid & axi_awready;
     assign read_fire  = axi_arvalid & axi_arready;
@@ -78,8 +81,11 @@ module dvf_axi_slave (
     assign idle          = ~write_ready_q & ~read_ready_q & ~read_pending_q;
     assign write_offered = axi_awvalid & axi_wvalid;
 
+    // The ready, bvalid and rvalid registers take the reset one edge ahead
+    // of the logic behind them, so an access taken at their last high edge
+    // still finds that logic running.
     always_ff @(posedge ctl_clk) begin
-        if (!ctl_rst_n || !core_rst_n) begin
+        if (!port_rst_n || !core_rst_n) begin
             write_ready_q <= 1'b0;
             read_ready_q  <= 1'b0;
         end else if (idle) begin
@@ -134,9 +140,12 @@ module dvf_axi_slave (
 
     assign reg_rd_addr = rd_addr_q;
 
-    // Counters are clk registers read on a ctl_clk edge (related clocks)
+    // Counters and status are clk registers read on a ctl_clk edge
+    // (related clocks)
     always_comb begin
         read_data = cfg_rd_data;
+        if (rd_addr_q == STATUS_WORD)
+            read_data = {31'd0, status_idle};
         if (rd_addr_q[9:3] == COUNTER_BLOCK) begin
             case (rd_addr_q[2:0])
                 3'd0:    read_data = cnt_events;
@@ -168,17 +177,22 @@ module dvf_axi_slave (
     assign write_room = b_skid_count_q != 2'd2;
 
     always_ff @(posedge ctl_clk) begin
+        if (!port_rst_n)
+            bvalid_q <= 1'b0;
+        else if (b_load)
+            bvalid_q <= write_fire | (b_skid_count_q != 2'd0);
+    end
+
+    always_ff @(posedge ctl_clk) begin
         if (!ctl_rst_n) begin
-            bvalid_q       <= 1'b0;
             b_skid_count_q <= 2'd0;
         end else begin
-            if (b_load) bvalid_q <= write_fire | (b_skid_count_q != 2'd0);
             if (b_push && !b_pop)      b_skid_count_q <= b_skid_count_q + 2'd1;
             else if (b_pop && !b_push) b_skid_count_q <= b_skid_count_q - 2'd1;
         end
     end
 
-    assign axi_bvalid = bvalid_q & ctl_rst_n;
+    assign axi_bvalid = bvalid_q;
     assign axi_bresp  = 2'b00;
 
     // ------------------------------------------------------------------------
@@ -205,13 +219,17 @@ module dvf_axi_slave (
 
     // Output register
     always_ff @(posedge ctl_clk) begin
-        if (!ctl_rst_n) begin
+        if (!port_rst_n)
             rvalid_q <= 1'b0;
-            rdata_q  <= '0;
-        end else begin
-            if (r_load)            rvalid_q <= read_pending_q | (r_skid_count_q != 2'd0);
-            if (r_pop || r_direct) rdata_q  <= (r_skid_count_q != 2'd0) ? r_skid_q[r_skid_read_q] : read_data;
-        end
+        else if (r_load)
+            rvalid_q <= read_pending_q | (r_skid_count_q != 2'd0);
+    end
+
+    always_ff @(posedge ctl_clk) begin
+        if (!ctl_rst_n)
+            rdata_q <= '0;
+        else if (r_pop || r_direct)
+            rdata_q <= (r_skid_count_q != 2'd0) ? r_skid_q[r_skid_read_q] : read_data;
     end
 
     // Skid buffer
@@ -232,7 +250,7 @@ module dvf_axi_slave (
         if (read_pending_q) r_skid_q[r_skid_write_q] <= read_data;
     end
 
-    assign axi_rvalid = rvalid_q & ctl_rst_n;
+    assign axi_rvalid = rvalid_q;
     assign axi_rdata  = rdata_q;
     assign axi_rresp  = 2'b00;
 

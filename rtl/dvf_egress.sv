@@ -6,9 +6,11 @@
 module dvf_egress (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
 
     // sorted list from the ranker
     input  logic [7:0]   event_number,
+    input  logic         restart,
     input  logic         list_valid,
     input  logic [159:0] list_keys,
     output logic         list_take,
@@ -34,6 +36,7 @@ module dvf_egress (
     logic        listing;
     logic [19:0] entry [8];
     logic [7:0]  event_q;
+    logic        restart_q;
     logic        room;
     logic        push;
     logic        push_list;
@@ -48,7 +51,7 @@ module dvf_egress (
 
     assign no_vertex = (entry[0][19:12] == 8'd0);
     assign list_last = (entry[1][19:12] == 8'd0);
-    assign list_word = {3'b000, no_vertex, event_q, entry[0][19:12],
+    assign list_word = {2'b00, restart_q, no_vertex, event_q, entry[0][19:12],
                         no_vertex ? 12'd0 : ~entry[0][11:0]};
 
     always_ff @(posedge clk) begin
@@ -64,7 +67,8 @@ module dvf_egress (
         if (list_take) begin
             for (int i = 0; i < 8; i++)
                 entry[i] <= list_keys[20 * i +: 20];
-            event_q <= event_number;
+            event_q   <= event_number;
+            restart_q <= restart;
         end else if (push_list) begin
             for (int i = 0; i < 7; i++)
                 entry[i] <= entry[i + 1];
@@ -113,8 +117,10 @@ module dvf_egress (
 
     assign load = ~valid_q | vtx_ready;
 
+    // The valid register takes the reset one edge ahead of the logic, so
+    // it falls at a clock edge while the skid buffer still holds its words.
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!port_rst_n)
             valid_q <= 1'b0;
         else if (load)
             valid_q <= (skid_count != 2'd0);
@@ -125,7 +131,7 @@ module dvf_egress (
             {last_q, data_q} <= skid[skid_read];
     end
 
-    assign vtx_valid = valid_q & rst_n;
+    assign vtx_valid = valid_q;
     assign vtx_data  = data_q;
     // The skid entries have no reset, so last is only driven with valid
     assign vtx_last  = last_q & vtx_valid;

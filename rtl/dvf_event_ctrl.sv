@@ -11,6 +11,7 @@ module dvf_event_ctrl (
 
     input  logic        event_done,
     input  logic        first_dispatch,
+    input  logic        ingress_idle,
     input  logic [3:0]  bank_write,
     input  logic        readout_idle,
 
@@ -20,6 +21,8 @@ module dvf_event_ctrl (
     output logic        spy_event,
     output logic [7:0]  threshold_event,
     output logic [7:0]  event_number,
+    output logic        event_restart,
+    output logic        status_idle,
 
     output logic        init_clear,
     output logic [6:0]  init_addr,
@@ -54,6 +57,7 @@ module dvf_event_ctrl (
     logic       done_pending;
     logic       swap;
     logic [7:0] fill_event;
+    logic       restart_pending;
 
     assign swap = (done_pending | event_done) & readout_idle;
 
@@ -67,11 +71,17 @@ module dvf_event_ctrl (
             spy_event       <= 1'b0;
             threshold_event <= '0;
             event_number    <= '0;
+            restart_pending <= 1'b1;
+            event_restart   <= 1'b0;
+            status_idle     <= 1'b1;
         end else begin
             done_pending <= (done_pending | event_done) & ~swap;
             fill_start   <= swap | clear_done;
             scan_start   <= swap;
+            status_idle  <= ingress_idle & ~event_done & ~done_pending;
             if (swap) begin
+                restart_pending <= 1'b0;
+                event_restart   <= restart_pending;
                 fill_copy       <= ~fill_copy;
                 fill_event      <= fill_event + 8'd1;
                 spy_event       <= cfg_spy;

@@ -8,6 +8,7 @@ module dvf_ingress #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             port_rst_n,
 
     // track port
     input  logic             trk_valid,
@@ -28,7 +29,8 @@ module dvf_ingress #(
     // event pulses
     output logic             first_dispatch,
     output logic             event_done,
-    output logic             track_accepted
+    output logic             track_accepted,
+    output logic             idle
 );
 
     // ------------------------------------------------------------------------
@@ -57,7 +59,7 @@ module dvf_ingress #(
         in_eoe  <= trk_eoe;
     end
 
-    assign trk_ready      = ready_q & rst_n;
+    assign trk_ready      = ready_q;
     assign track_accepted = in_valid & ~in_eoe;
 
     // ------------------------------------------------------------------------
@@ -117,12 +119,19 @@ module dvf_ingress #(
         if (!rst_n) begin
             primed     <= 1'b0;
             event_open <= 1'b0;
-            ready_q    <= 1'b0;
         end else begin
             primed     <= primed | fill_start;
             event_open <= open_next;
-            ready_q    <= (primed | fill_start) & (open_next | cfg_enable) & room_next;
         end
+    end
+
+    // The ready register takes the reset one edge ahead of the logic, so
+    // a beat taken at its last high edge still finds the logic running.
+    always_ff @(posedge clk) begin
+        if (!port_rst_n)
+            ready_q <= 1'b0;
+        else
+            ready_q <= (primed | fill_start) & (open_next | cfg_enable) & room_next;
     end
 
     // ------------------------------------------------------------------------
@@ -160,5 +169,7 @@ module dvf_ingress #(
             idle_q <= votes_idle & ~dispatch;
         end
     end
+
+    assign idle = ~in_valid & ~head_valid & ~event_open & votes_idle;
 
 endmodule

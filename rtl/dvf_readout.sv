@@ -6,6 +6,7 @@
 module dvf_readout (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     // event from the controller
@@ -13,6 +14,7 @@ module dvf_readout (
     input  logic         spy,
     input  logic [7:0]   threshold,
     input  logic [7:0]   event_number,
+    input  logic         restart,
     output logic         idle,
 
     // scan copy of the four banks
@@ -93,7 +95,9 @@ module dvf_readout (
     dvf_egress u_egress (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .event_number (event_number),
+        .restart      (restart),
         .list_valid   (list_valid),
         .list_keys    (list_keys),
         .list_take    (list_take),
