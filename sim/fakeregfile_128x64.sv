@@ -22,13 +22,13 @@ module fakeregfile_128x64 (
     // ------------------------------------------------------------------------
     // The collision test compares with the write port's inputs at this edge,
     // so it holds only while rclk and wclk share one clock, as in the wrapper.
+    // An unknown enable or address gives unknown data, as in the macro before
+    // the block's reset reaches its enables.
     always_ff @(posedge rclk) begin
         if ($isunknown(ren_in)) begin
-            $error("%m: read enable unknown");
             rdata_out <= 'x;
         end else if (ren_in) begin
             if ($isunknown(raddr_in)) begin
-                $error("%m: read address unknown");
                 rdata_out <= 'x;
             end else if (wen_in === 1'b1 && waddr_in === raddr_in) begin
                 $error("%m: read and write of address %0d at one edge", raddr_in);
@@ -42,14 +42,19 @@ module fakeregfile_128x64 (
     // ------------------------------------------------------------------------
     // Write port
     // ------------------------------------------------------------------------
+    // A write that may or may not happen, or may hit any word, leaves the
+    // words that it could reach unknown. The clear after reset must then
+    // overwrite every one of them before it is read.
     always_ff @(posedge wclk) begin
-        if ($isunknown(wen_in)) begin
-            $error("%m: write enable unknown");
+        if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+            if ($isunknown(waddr_in)) begin
+                for (int word = 0; word < 128; word++)
+                    memory[word] <= memory[word] ^ (wmask_in & 'x);
+            end else begin
+                memory[waddr_in] <= memory[waddr_in] ^ (wmask_in & 'x);
+            end
         end else if (wen_in) begin
-            if ($isunknown(waddr_in))
-                $error("%m: write address unknown");
-            else
-                memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
         end
     end
 
