@@ -44,7 +44,9 @@
       "+test=corner",
       "+test=peaks",
       "+test=binning",
-      "+test=scan"
+      "+test=scan",
+      "+test=reset_timing,counter_read_reset",
+      "+test=enable_gap,restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,7 @@ module dvf_tb;
     localparam logic [11:0] THRESHOLD   = 12'h004;
     localparam logic [11:0] PHI_BINNING = 12'h008;
     localparam logic [11:0] Z_BINNING   = 12'h00C;
+    localparam logic [11:0] STATUS      = 12'h010;
     localparam logic [11:0] EVENT_COUNT = 12'h040;
     localparam logic [11:0] TRACK_COUNT = 12'h044;
     localparam logic [11:0] VOTE_COUNT  = 12'h048;
@@ -155,6 +156,36 @@ module dvf_tb;
     );
 
     // ========================================================================
+    // Reset synchronizer models
+    // ========================================================================
+    // Each flag is high after an edge at which the valid and ready registers
+    // of its domain take the reset: the third edge after the reset input
+    // falls, or in scan mode the first. The edge times serve the check that
+    // those outputs change only at an edge of their own clock.
+    logic [1:0] core_stages     = 2'b11;
+    logic [1:0] control_stages  = 2'b11;
+    logic [1:0] core_ctl_stages = 2'b11;
+    logic       core_clear      = 0;
+    logic       control_clear   = 0;
+    logic       core_ctl_clear  = 0;
+    realtime    clk_edge_time   = 0;
+    realtime    ctl_edge_time   = 0;
+
+    always @(posedge clk) begin
+        clk_edge_time = $realtime;
+        core_clear    = scan_mode ? !rst_n : !core_stages[1];
+        core_stages   = {core_stages[0], rst_n};
+    end
+
+    always @(posedge ctl_clk) begin
+        ctl_edge_time   = $realtime;
+        control_clear   = scan_mode ? !ctl_rst_n : !control_stages[1];
+        core_ctl_clear  = scan_mode ? !rst_n : !core_ctl_stages[1];
+        control_stages  = {control_stages[0], ctl_rst_n};
+        core_ctl_stages = {core_ctl_stages[0], rst_n};
+    end
+
+    // ========================================================================
     // AXI master
     // ========================================================================
     logic checks_on         = 0;
@@ -163,15 +194,14 @@ module dvf_tb;
     logic axi_hold          = 0;
     logic axi_wait_valid    = 0;
     logic axi_abort         = 0;
-    int   axi_release_edges = 2;
     int   axi_errors;
     int   axi_handshakes;
 
     dvf_tb_axi axi (
         .ctl_sample  (ctl_sample),
         .ctl_drive   (ctl_drive),
-        .ctl_rst_n   (ctl_rst_n),
-        .rst_n       (rst_n),
+        .control_clear (control_clear),
+        .core_clear  (core_ctl_clear),
         .checks_on   (checks_on),
         .seed        (seed),
         .stall_pct   (axi_stall_pct),
@@ -179,7 +209,6 @@ module dvf_tb;
         .hold_responses (axi_hold),
         .wait_valid  (axi_wait_valid),
         .abort       (axi_abort),
-        .release_edges (axi_release_edges),
         .axi_awvalid (axi_awvalid),
         .axi_awready (axi_awready),
         .axi_awaddr  (axi_awaddr),
@@ -200,6 +229,21 @@ module dvf_tb;
         .errors      (axi_errors),
         .handshakes  (axi_handshakes)
     );
+
+    // Cycles of the latest write response and read address handshakes
+    longint b_cycle       = 0;
+    longint ar_cycle      = 0;
+    int     r_handshakes  = 0;
+
+    initial forever begin
+        @(posedge ctl_sample);
+        if (axi_bvalid && axi_bready)
+            b_cycle = cycle + 1;
+        if (axi_arvalid && axi_arready)
+            ar_cycle = cycle + 1;
+        if (axi_rvalid && axi_rready)
+            r_handshakes++;
+    end
 
     // ========================================================================
     // Errors and random numbers
@@ -381,7 +425,7 @@ module dvf_tb;
         for (int i = 0; i < 1024; i++)
             shadow[i] = '0;
         forever begin
-            @(negedge ctl_rst_n);
+            @(posedge control_clear);
             for (int i = 0; i < 1024; i++)
                 shadow[i] = '0;
         end
@@ -397,8 +441,12 @@ module dvf_tb;
         return 32'h0;
     endfunction
 
-    function automatic logic is_status(input logic [11:0] address);
+    function automatic logic is_counter(input logic [11:0] address);
         return address[11:2] >= 10'h010 && address[11:2] <= 10'h016;
+    endfunction
+
+    function automatic logic is_read_only(input logic [11:0] address);
+        return is_counter(address) || address[11:2] == STATUS[11:2];
     endfunction
 
     function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data,
@@ -414,6 +462,7 @@ module dvf_tb;
             THRESHOLD:   return "THRESHOLD";
             PHI_BINNING: return "PHI_BINNING";
             Z_BINNING:   return "Z_BINNING";
+            STATUS:      return "STATUS";
             EVENT_COUNT: return "EVENT_COUNT";
             TRACK_COUNT: return "TRACK_COUNT";
             VOTE_COUNT:  return "VOTE_COUNT";
@@ -481,9 +530,14 @@ module dvf_tb;
                            vote_count, drop_count, counter_base[2] + counter_base[3] + 32'(32 * tracks)));
     endtask
 
-    // Every counter and fill register reads 0 after a core reset.
+    // Every counter and fill register reads 0 after a core reset, and
+    // STATUS.idle is set.
     task automatic check_status_zero(input string when);
         logic [31:0] value;
+
+        read_register(STATUS, value);
+        if (value !== 32'h1)
+            fail($sformatf("STATUS reads %h %s", value, when));
 
         for (int i = 0; i < 7; i++) begin
             read_register(EVENT_COUNT + 12'(4 * i), value);
@@ -509,6 +563,7 @@ module dvf_tb;
     int    beats_accepted = 0;
     int    events_closed  = 0;
     int    open_tracks    = 0;
+    longint beat_cycle    = 0;
 
     initial forever begin
         beat_t beat;
@@ -516,6 +571,7 @@ module dvf_tb;
         @(posedge clk_sample);
         if (trk_valid && trk_ready) begin
             trk_busy = 0;
+            beat_cycle = cycle + 1;
             beats_accepted++;
             progress++;
             if (trk_eoe) begin
@@ -549,6 +605,7 @@ module dvf_tb;
     // ========================================================================
     typedef struct packed {
         logic        exact;
+        logic        restart;
         logic        spy;
         logic        threshold_known;
         logic [7:0]  threshold;
@@ -617,6 +674,7 @@ module dvf_tb;
             else begin
                 expected = words[outcome.first + 32'(word_index)];
                 expected[27:20] = outcome.number;
+                expected[29]    = outcome.restart;
                 if (word !== expected)
                     fail($sformatf("event %0d word %0d: got last %b bin %s count %0d none %b (%h), expected last %b bin %s count %0d none %b (%h)",
                                    outcome.number, word_index, word[32], bin_text(bin), count, none,
@@ -626,8 +684,11 @@ module dvf_tb;
         end
 
         // list rules that hold whatever the counts
-        if (word[31:29] != 3'b000)
-            fail($sformatf("event %0d word %0d: reserved bits %b", outcome.number, word_index, word[31:29]));
+        if (word[31:30] != 2'b00)
+            fail($sformatf("event %0d word %0d: reserved bits %b", outcome.number, word_index, word[31:30]));
+        if (word[29] != outcome.restart)
+            fail($sformatf("event %0d word %0d: restart flag %b, expected %b", outcome.number, word_index,
+                           word[29], outcome.restart));
         if (word[27:20] != outcome.number)
             fail($sformatf("event %0d word %0d: event field %0d", outcome.number, word_index, word[27:20]));
         if (none) begin
@@ -695,7 +756,7 @@ module dvf_tb;
 
     initial forever begin
         @(posedge clk_sample);
-        if (checks_on && vtx_held && (!vtx_valid || {vtx_last, vtx_data} != vtx_held_word))
+        if (checks_on && vtx_held && !core_clear && (!vtx_valid || {vtx_last, vtx_data} != vtx_held_word))
             fail($sformatf("vertex word %h (last %b) withdrawn or changed before it was taken, now valid %b %h",
                            vtx_held_word[31:0], vtx_held_word[32], vtx_valid, vtx_data));
         if (checks_on && vtx_valid && vtx_ready)
@@ -711,12 +772,6 @@ module dvf_tb;
         endcase
     end
 
-    // A core reset cuts the list in progress.
-    initial forever begin
-        @(negedge rst_n);
-        vtx_held = 0;
-    end
-
     // ========================================================================
     // Reset rules of the core domain
     // ========================================================================
@@ -728,11 +783,23 @@ module dvf_tb;
             core_release = 0;
         else if (core_release < 100000)
             core_release++;
-        if (checks_on && core_release <= 2 && vtx_valid)
-            fail("vtx_valid high in core reset");
-        if (checks_on && core_release <= 128 && trk_ready)
+        if (checks_on && core_clear && (vtx_valid || trk_ready))
+            fail($sformatf("core reset: vtx_valid %b trk_ready %b", vtx_valid, trk_ready));
+        if (checks_on && rst_n && core_release <= 128 && trk_ready)
             fail($sformatf("trk_ready high %0d edges after the core reset, before the clear ends", core_release));
     end
+
+    // Valid and ready outputs move only at an edge of their own clock.
+    always @(trk_ready or vtx_valid or vtx_last)
+        if (checks_on && !scan_mode && $realtime != clk_edge_time)
+            fail($sformatf("core output changed %0.3f ns after the last clk edge: trk_ready %b vtx_valid %b vtx_last %b",
+                           $realtime - clk_edge_time, trk_ready, vtx_valid, vtx_last));
+
+    always @(axi_awready or axi_wready or axi_arready or axi_bvalid or axi_rvalid)
+        if (checks_on && !scan_mode && $realtime != ctl_edge_time)
+            fail($sformatf("AXI output changed %0.3f ns after the last ctl_clk edge: awready %b wready %b arready %b bvalid %b rvalid %b",
+                           $realtime - ctl_edge_time, axi_awready, axi_wready, axi_arready, axi_bvalid,
+                           axi_rvalid));
 
     // ========================================================================
     // Case player
@@ -747,6 +814,7 @@ module dvf_tb;
 
         outcome.exact           = 1;
         outcome.spy             = shadow[0][1];
+        outcome.restart         = event_number == 0 && !outcome.spy;
         outcome.threshold_known = 1;
         outcome.threshold       = shadow[1][7:0];
         outcome.number          = 8'(event_number);
@@ -940,14 +1008,24 @@ module dvf_tb;
         #((0.15 + 0.6 * real'(random32() % 1000) / 1000.0) * period_ns);
     endtask
 
+    // Waits for the edge at which a core reset clears the outputs, checks
+    // them and forgets the events that the reset cuts. Words taken up to
+    // that edge still belong to the list in progress. A one-edge reset in
+    // scan mode may miss every ctl_clk edge, so the AXI readies are then
+    // left to the monitor.
     task automatic check_core_outputs_low(input string when);
+        wait (core_clear);
+        if (!scan_mode)
+            wait (core_ctl_clear);
         #0.001;
-        if (trk_ready || vtx_valid || axi_awready || axi_wready || axi_arready)
+        if (trk_ready || vtx_valid || (core_ctl_clear && (axi_awready || axi_wready || axi_arready)))
             fail($sformatf("%s: trk_ready %b vtx_valid %b awready %b wready %b arready %b", when,
                            trk_ready, vtx_valid, axi_awready, axi_wready, axi_arready));
+        core_reset_cut();
     endtask
 
     task automatic check_control_outputs_low(input string when);
+        wait (control_clear);
         #0.001;
         if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
             fail($sformatf("%s: awready %b wready %b arready %b bvalid %b rvalid %b", when,
@@ -993,6 +1071,7 @@ module dvf_tb;
         outcome_t outcome = outcomes.pop_back();
         outcome.exact           = 0;
         outcome.spy             = spy;
+        outcome.restart         = outcome.restart && !spy;
         outcome.threshold_known = 0;
         outcomes.push_back(outcome);
     endtask
@@ -1001,6 +1080,7 @@ module dvf_tb;
         outcome_t outcome = outcomes.pop_front();
         outcome.exact           = 0;
         outcome.spy             = spy;
+        outcome.restart         = outcome.restart && !spy;
         outcome.threshold_known = 0;
         outcomes.push_front(outcome);
     endtask
@@ -1032,7 +1112,10 @@ module dvf_tb;
         repeat (3)
             @(posedge clk_drive);
         checks_on = 1;
-        repeat (5)
+        flush_tracks();
+        core_reset_cut();
+        counter_base = '{default: '0};
+        repeat (3)
             @(posedge clk_drive);
         @(posedge ctl_drive);
         ctl_rst_n = 1;
@@ -1169,6 +1252,7 @@ module dvf_tb;
         empty.push_back({1'b1, 32'h1000_0000});
         outcome.exact           = 1;
         outcome.spy             = control[1];
+        outcome.restart         = event_number == 0 && !outcome.spy;
         outcome.threshold_known = 1;
         outcome.threshold       = shadow[1][7:0];
         outcome.number          = 8'(event_number);
@@ -1266,10 +1350,10 @@ module dvf_tb;
             index = int'(random32() % 68);
             word  = index < 4 ? 10'(index) : index < 36 ? 10'(64 + index - 4) : 10'(96 + index - 36);
         end else if (choice < 75)
-            word = 10'(12'h010 + random32() % 7);
+            word = random32() % 8 == 0 ? STATUS[11:2] : 10'(12'h010 + random32() % 7);
         else begin
             word = 10'(random32());
-            while (register_mask({word, 2'b00}) != 0 || is_status({word, 2'b00}))
+            while (register_mask({word, 2'b00}) != 0 || is_read_only({word, 2'b00}))
                 word = 10'(random32());
         end
         return {word, 2'(random32())};
@@ -1288,7 +1372,7 @@ module dvf_tb;
         end
         repeat (24) begin
             address = pick_address(0);
-            if (register_mask(address) != 0 || is_status(address))
+            if (register_mask(address) != 0 || is_read_only(address))
                 continue;
             read_register(address, value);
             if (value !== 0)
@@ -1296,8 +1380,8 @@ module dvf_tb;
         end
     endtask
 
-    // Random strobes and addresses over the whole map, with the status
-    // registers frozen because no event runs.
+    // Random strobes and addresses over the whole map, with the counters
+    // frozen and STATUS.idle set because no event runs.
     task automatic register_sweep();
         logic [31:0] status [7];
         logic [31:0] value, data, expected;
@@ -1315,7 +1399,8 @@ module dvf_tb;
             if (random32() % 2 == 0)
                 address = pick_address(0);
             read_register(address, value);
-            expected = is_status(address) ? status[int'(address[11:2]) - 16] : shadow[address[11:2]];
+            expected = is_counter(address) ? status[int'(address[11:2]) - 16]
+                     : address[11:2] == STATUS[11:2] ? 32'h1 : shadow[address[11:2]];
             if (value !== expected)
                 fail($sformatf("%s reads %h, expected %h", register_name(address), value, expected));
         end
@@ -1519,7 +1604,6 @@ module dvf_tb;
         if (events_closed != start + 1 || open_tracks == 0)
             fail("core reset edge: not inside an event");
         rst_n = 0;
-        core_reset_cut();
         check_core_outputs_low("core reset asserted");
         stop_play();
         repeat (3)
@@ -1566,7 +1650,6 @@ module dvf_tb;
             wait_inside_cycle();
             note_ports($sformatf("core reset after word %0d of event %0d", word_index, start));
             rst_n = 0;
-            core_reset_cut();
             check_core_outputs_low("core reset during a list");
             stop_play();
             flush_tracks();
@@ -1663,6 +1746,563 @@ module dvf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Directed reset and enable cases
+    // ------------------------------------------------------------------------
+    function automatic int find_record(input int id, input int first, input logic [3:0] kind);
+        for (int r = first; r < case_records[id]; r++)
+            if (stim[case_stim_base[id] + r][79:76] == kind)
+                return r;
+        return -1;
+    endfunction
+
+    // Waits for a clk edge that is (or is not) a ctl_clk edge and then for
+    // the given fraction of the clk period.
+    task automatic wait_phase(input logic on_ctl_edge, input real fraction);
+        do
+            @(posedge clk);
+        while (ctl_clk != on_ctl_edge);
+        #(fraction * period_ns);
+    endtask
+
+    function automatic string phase_text(input logic on_ctl_edge, input real fraction);
+        return $sformatf("%0.0f ps after a %s edge", fraction * period_ns * 1000.0,
+                         on_ctl_edge ? "ctl_clk" : "clk-only");
+    endfunction
+
+    // Forgets the outstanding events whose end-of-event beat is still queued.
+    task automatic drop_queued_events();
+        int queued = 0;
+
+        foreach (trk_queue[i])
+            if (trk_queue[i].eoe)
+                queued++;
+        if (trk_busy && trk_eoe)
+            queued++;
+        flush_tracks();
+        repeat (queued) begin
+            if (outcomes.size() != 0)
+                void'(outcomes.pop_back());
+            event_number--;
+        end
+    endtask
+
+    // Reads and writes of THRESHOLD with its own value, so that the traffic
+    // changes nothing unless a control reset discards it. A result is checked
+    // only where no control reset came during the access.
+    logic axi_traffic      = 0;
+    logic axi_traffic_busy = 0;
+
+    task automatic start_axi_traffic();
+        axi_traffic      = 1;
+        axi_traffic_busy = 1;
+        fork
+            begin
+                logic [31:0] value;
+                logic        ok;
+                int          start_epoch;
+
+                while (axi_traffic) begin
+                    start_epoch = axi.epoch;
+                    axi.write(THRESHOLD, shadow[1], 4'hF, ok);
+                    if (!ok && axi.epoch == start_epoch && !axi_abort)
+                        fail("THRESHOLD write in the traffic did not complete");
+                    start_epoch = axi.epoch;
+                    axi.read(THRESHOLD, value, ok);
+                    if (axi.epoch == start_epoch && !axi_abort) begin
+                        if (!ok)
+                            fail("THRESHOLD read in the traffic did not complete");
+                        else if (value !== shadow[1])
+                            fail($sformatf("THRESHOLD reads %h in the traffic, expected %h", value, shadow[1]));
+                    end
+                end
+                axi_traffic_busy = 0;
+            end
+        join_none
+    endtask
+
+    task automatic stop_axi_traffic();
+        axi_traffic = 0;
+        while (axi_traffic_busy)
+            @(posedge ctl_drive);
+    endtask
+
+    task automatic note_edge_transfers(input int beats, input int taken, input int accesses);
+        note($sformatf("up to the clearing edge: %0d track beats, %0d vertex words, %0d AXI handshakes",
+                       beats_accepted - beats, progress - beats_accepted - taken, axi_handshakes - accesses));
+    endtask
+
+    // The first ctl_clk edge with a ready high after a reset must take the
+    // access that has waited for it.
+    task automatic check_first_access(input string when);
+        do
+            @(posedge ctl_sample);
+        while (!axi_awready && !axi_arready);
+        if (!(axi_awvalid && axi_wvalid && axi_awready) && !(axi_arvalid && axi_arready))
+            fail($sformatf("%s: no access taken at the first edge with the readies back (aw %b/%b w %b/%b ar %b/%b)",
+                           when, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready));
+    endtask
+
+    // Each reset alone is asserted and released at points spread over the
+    // clk period while every port carries traffic, and the valid and ready
+    // outputs must move only at edges and fall at the third one.
+    task automatic test_reset_timing();
+        int          id;
+        logic        assert_edge   [4] = '{1, 0, 1, 0};
+        real         assert_point  [4];
+        logic        release_edge  [4] = '{0, 1, 0, 1};
+        real         release_point [4];
+        logic        control;
+        logic [31:0] threshold;
+        string       where;
+        int          beats, taken, accesses, quiet;
+
+        assert_point  = '{0.1, 0.5, 0.9, 1.0 - 0.003 / period_ns};
+        release_point = '{0.5, 0.9, 1.0 - 0.003 / period_ns, 0.1};
+        load_case("peaks", id);
+        trk_stall_pct = 10;
+        vtx_stall_pct = 30;
+        axi_stall_pct = 30;
+        power_up();
+        play_prefix(id);
+        threshold = shadow[1];
+
+        for (int step = 0; step < 8; step++) begin
+            control = step % 2 == 1;
+            where   = $sformatf("%s reset asserted %s, released %s", control ? "control" : "core",
+                                phase_text(assert_edge[step / 2], assert_point[step / 2]),
+                                phase_text(release_edge[step / 2], release_point[step / 2]));
+
+            // traffic on every port, with a list on its way out
+            take_baseline();
+            play_background(id, 0, 3);
+            start_axi_traffic();
+            for (int i = 0; i < 2000; i++) begin
+                @(posedge clk_sample);
+                if (vtx_valid && open_tracks > 0 && trk_queue.size() != 0)
+                    break;
+            end
+            wait_phase(assert_edge[step / 2], assert_point[step / 2]);
+            note_ports(where);
+            beats    = beats_accepted;
+            taken    = progress - beats_accepted;
+            accesses = axi_handshakes;
+
+            // The traffic goes on through a core reset, so its next access
+            // waits for the readies. A control reset ends it, and a write
+            // and a read of THRESHOLD wait instead.
+            if (!control) begin
+                rst_n = 0;
+                check_core_outputs_low(where);
+                note_edge_transfers(beats, taken, accesses);
+                axi_stall_pct = 0;
+                stop_play();
+                flush_tracks();
+                core_reset_cut();
+                repeat (4)
+                    @(posedge ctl_clk);
+                wait_phase(release_edge[step / 2], release_point[step / 2]);
+                rst_n = 1;
+                check_first_access(where);
+                repeat (20)
+                    @(posedge ctl_drive);
+                stop_axi_traffic();
+            end else begin
+                ctl_rst_n = 0;
+                check_control_outputs_low(where);
+                note_edge_transfers(beats, taken, accesses);
+                axi_abort = 1;
+                stop_axi_traffic();
+                axi_abort     = 0;
+                axi_stall_pct = 0;
+                repeat (2)
+                    @(posedge ctl_clk);
+                wait_phase(release_edge[step / 2], release_point[step / 2]);
+                ctl_rst_n = 1;
+                side_access(THRESHOLD, threshold, THRESHOLD);
+                check_first_access(where);
+                wait_side_access();
+                if (!side_write_ok || !side_read_ok)
+                    fail($sformatf("%s: first AXI access after the reset did not complete", where));
+                else if (side_read_value !== threshold)
+                    fail($sformatf("%s: THRESHOLD reads %h after its write of %h", where, side_read_value,
+                                   threshold));
+                shadow_write(THRESHOLD, threshold, 4'hF);
+            end
+            axi_stall_pct = 30;
+
+            if (!control) begin
+                check_status_zero($sformatf("after a core reset (%s)", where));
+                counter_base = '{default: '0};
+            end else begin
+                // the event that had begun finishes, and no other starts
+                quiet = 0;
+                for (int i = 0; quiet < 40 && i < 4000; i++) begin
+                    @(posedge clk_sample);
+                    quiet = open_tracks == 0 && !trk_ready ? quiet + 1 : 0;
+                end
+                stop_play();
+                drop_queued_events();
+                foreach (outcomes[i]) begin
+                    outcomes[i].exact           = 0;
+                    outcomes[i].threshold_known = 0;
+                end
+                wait_quiet();
+                check_shadow_all();
+                reprogram(id, SETUP_ALL);
+                take_baseline();
+            end
+
+            // a whole exact replay shows that no beat of the cut traffic remains
+            play_events(id, 0, 3);
+            wait_quiet();
+            check_counters(4, tracks_in(id, 0, 3));
+        end
+        settle();
+    endtask
+
+    // CTRL.enable is cleared during an event whose successor follows at
+    // once, and the successor must wait for STATUS.idle and the new setup.
+    task automatic enable_gap_round(input int id, input int k, input logic by_reset);
+        int          first_next, setup_end, closed, accepted, reads;
+        int          beats = event_track_count[case_event_base[id] + k] + 1;
+        logic [31:0] value, tracks, votes, drops;
+        logic [79:0] record;
+        logic        watching;
+        string       how = by_reset ? "control reset" : "CTRL write";
+
+        first_next = find_record(id, event_end(id, k) + 1, 4'd1);
+        setup_end  = first_next - 1;
+        for (int r = find_record(id, event_start(id, k), 4'd1); r <= event_end(id, k); r++)
+            queue_record(id, r);
+        for (int r = first_next; r <= event_end(id, k + 1); r++) begin
+            record = stim[case_stim_base[id] + r];
+            if (record[79:76] == 4'd1)
+                trk_queue.push_back(beat_t'({record[66], record[65:0]}));
+        end
+        closed   = events_closed;
+        accepted = beats_accepted;
+        while (open_tracks < 8)
+            @(posedge clk_drive);
+
+        // clear the enable
+        if (!by_reset)
+            write_register(CTRL, shadow[0] & ~32'h1, 4'hF);
+        else begin
+            relax_newest(0);
+            wait_inside_cycle();
+            ctl_rst_n = 0;
+            check_control_outputs_low("control reset during an event");
+            repeat (3)
+                @(posedge ctl_drive);
+            wait_inside_cycle();
+            ctl_rst_n = 1;
+        end
+        if (events_closed != closed)
+            fail($sformatf("%s: the end-of-event beat went in before the enable was cleared", how));
+
+        // no beat after the end of event while the enable is clear
+        watching = 1;
+        fork
+            while (watching) begin
+                @(posedge clk_sample);
+                if (watching && events_closed != closed && trk_ready)
+                    fail($sformatf("%s: trk_ready high after the end of event with CTRL.enable clear", how));
+            end
+        join_none
+
+        // STATUS.idle while the event is open, then until it is done
+        reads = 0;
+        do begin
+            logic open_before;
+
+            open_before = events_closed == closed;
+            read_register(STATUS, value);
+            reads++;
+            if (events_closed == closed && value !== 32'h0)
+                fail($sformatf("%s: STATUS reads %h with the event still open", how, value));
+            else if (open_before && value !== 32'h0)
+                fail($sformatf("%s: STATUS reads %h for a read issued while the event was open", how, value));
+        end while (value !== 32'h1 && reads < 400);
+        if (value !== 32'h1)
+            fail($sformatf("%s: STATUS.idle not set after %0d reads", how, reads));
+        note($sformatf("%s: STATUS.idle set at read %0d, %0d beats in, %0d events closed", how, reads,
+                       beats_accepted - accepted, events_closed - closed));
+
+        // every vote is written once idle is set
+        read_register(TRACK_COUNT, tracks);
+        read_register(VOTE_COUNT,  votes);
+        read_register(DROP_COUNT,  drops);
+        if (votes + drops !== 32 * tracks)
+            fail($sformatf("%s: VOTE_COUNT %0d + DROP_COUNT %0d with STATUS.idle set after %0d tracks",
+                           how, votes, drops, tracks));
+        read_register(STATUS, value);
+        if (value !== 32'h1)
+            fail($sformatf("%s: STATUS reads %h again while idle", how, value));
+
+        // new setup, then the enable
+        for (int r = event_end(id, k) + 1; r <= setup_end; r++) begin
+            record = stim[case_stim_base[id] + r];
+            if (record[79:76] != 4'd2)
+                continue;
+            if (!by_reset && r == event_end(id, k) + 1)
+                continue;
+            if (record[43:32] == CTRL && record[0]) begin
+                watching = 0;
+                if (beats_accepted != accepted + beats)
+                    fail($sformatf("%s: %0d beats of the next event went in while CTRL.enable was clear", how,
+                                   beats_accepted - accepted - beats));
+                expect_event(id, k + 1);
+            end
+            write_register(record[43:32], record[31:0], 4'hF);
+        end
+        wait_quiet();
+    endtask
+
+    // A beat offered around the write that clears CTRL.enable either goes in
+    // before the enable takes effect, and then a STATUS read issued after
+    // the write response must see it, or waits until the enable is set.
+    task automatic enable_race(input int delay);
+        logic [31:0] control = shadow[0];
+        logic [31:0] value;
+        logic [32:0] empty [$];
+        int          accepted = beats_accepted;
+        logic        taken;
+        beat_t       beat;
+        outcome_t    outcome;
+
+        beat.eoe  = 0;
+        beat.data = '0;
+        fork
+            write_register(CTRL, control & ~32'h1, 4'hF);
+            begin
+                repeat (delay)
+                    @(posedge clk_drive);
+                trk_queue.push_back(beat);
+            end
+        join
+        read_register(STATUS, value);
+        repeat (40)
+            @(posedge clk_drive);
+        taken = beats_accepted != accepted;
+        note($sformatf("beat offered %0d cycles into the CTRL write: %s, STATUS %h", delay,
+                       taken ? $sformatf("taken at cycle %0d, response at %0d", beat_cycle, b_cycle) : "waiting",
+                       value));
+        if (taken && beat_cycle > ar_cycle + 2)
+            fail($sformatf("beat taken at cycle %0d with CTRL.enable clear, after the STATUS read at %0d",
+                           beat_cycle, ar_cycle));
+        else if (taken && value !== 32'h0)
+            fail($sformatf("STATUS reads %h after the enable was cleared, with a beat taken at cycle %0d",
+                           value, beat_cycle));
+        if (!taken && value !== 32'h1)
+            fail($sformatf("STATUS reads %h after the enable was cleared with the block empty", value));
+
+        // one track under THRESHOLD 3 or more leaves no vertex
+        empty.push_back({1'b1, 32'h1000_0000});
+        outcome.exact           = 1;
+        outcome.spy             = 0;
+        outcome.restart         = event_number == 0;
+        outcome.threshold_known = 1;
+        outcome.threshold       = shadow[1][7:0];
+        outcome.number          = 8'(event_number);
+        outcome.first           = 32'(append_words(empty));
+        outcome.count           = 1;
+        event_number++;
+        outcomes.push_back(outcome);
+        beat.eoe = 1;
+        trk_queue.push_back(beat);
+        write_register(CTRL, control, 4'hF);
+        wait_quiet();
+    endtask
+
+    task automatic test_enable_gap();
+        int id;
+
+        load_case("gap", id);
+        if (case_events[id] != 5)
+            fail("enable_gap: the gap case must hold five events");
+        else
+            run_enable_gap(id);
+    endtask
+
+    task automatic run_enable_gap(input int id);
+        int delays [8] = '{2, 4, 6, 7, 8, 9, 10, 12};
+
+        trk_stall_pct = 0;
+        vtx_stall_pct = 20;
+        axi_stall_pct = 0;
+        power_up();
+        check_status_zero("after power-up");
+        play_prefix(id);
+        play_events(id, 0, 0);
+        wait_quiet();
+        enable_gap_round(id, 1, 0);
+        play(id, event_end(id, 2) + 1, find_record(id, event_start(id, 3), 4'd1) - 1);
+
+        // the race, with the setup of event 2 and its THRESHOLD of 3
+        if (shadow[1] < 3)
+            fail("enable_gap: the race needs THRESHOLD 3 or more");
+        take_baseline();
+        foreach (delays[i])
+            enable_race(delays[i]);
+        check_counters(8, 8);
+
+        enable_gap_round(id, 3, 1);
+        settle();
+    endtask
+
+    // Counter reads taken around the arrival of a core reset, some with
+    // axi_rready held low, are each answered once with the old count or 0.
+    task automatic test_counter_read_reset();
+        int          id;
+        real         offsets [10] = '{-6.5, -5.9, -4.1, -2.1, -1.9, -0.5, -0.1, 0.05, 1.0, 3.0};
+        logic [31:0] counts [4];
+        logic [31:0] value;
+        logic [11:0] address;
+        realtime     accept_edge, released;
+        int          responses;
+        longint      limit;
+
+        load_case("peaks", id);
+        vtx_stall_pct = 20;
+        power_up();
+        play_prefix(id);
+
+        foreach (offsets[i]) begin
+            play_events(id, 1, 3);
+            wait_quiet();
+            for (int c = 0; c < 4; c++)
+                read_register(EVENT_COUNT + 12'(4 * c), counts[c]);
+            if (counts[0] == 0 || counts[1] == 0)
+                fail("counter_read_reset: counters still 0 before the reset");
+            address = EVENT_COUNT + 12'(4 * (i % 4));
+            axi_hold = i % 2 == 1;
+
+            // The read is offered two ctl_clk cycles ahead of accept_edge,
+            // because the slave raises axi_arready one cycle after the valid.
+            @(posedge ctl_drive);
+            accept_edge = $realtime - DRIVE_DELAY + 8.0 * period_ns;
+            responses   = r_handshakes;
+            fork
+                begin
+                    #(accept_edge - 5.0 * period_ns - $realtime);
+                    side_read_done = 0;
+                    axi.read(address, side_read_value, side_read_ok);
+                    side_read_done = 1;
+                end
+                begin
+                    #(accept_edge + offsets[i] * period_ns - $realtime);
+                    rst_n = 0;
+                    check_core_outputs_low($sformatf("core reset %0.2f clk periods from a read", offsets[i]));
+                    stop_play();
+                    flush_tracks();
+                    core_reset_cut();
+                    repeat (4)
+                        @(posedge ctl_clk);
+                    wait_inside_cycle();
+                    rst_n = 1;
+                    released = $realtime;
+                end
+            join_any
+            wait (rst_n);
+            repeat (10)
+                @(posedge ctl_drive);
+            axi_hold = 0;
+
+            limit = cycle + 60;
+            while (!side_read_done && cycle < limit)
+                @(posedge clk_drive);
+            if (!side_read_done) begin
+                fail($sformatf("%s read %0.2f clk periods from the reset: no response", register_name(address),
+                               offsets[i]));
+                axi_abort = 1;
+                wait (side_read_done);
+                axi_abort = 0;
+            end else begin
+                if (r_handshakes != responses + 1)
+                    fail($sformatf("%s read: %0d responses", register_name(address), r_handshakes - responses));
+                if (!side_read_ok)
+                    fail($sformatf("%s read %0.2f clk periods from the reset did not complete",
+                                   register_name(address), offsets[i]));
+                else if (side_read_value !== counts[i % 4] && side_read_value !== 32'h0)
+                    fail($sformatf("%s read %0.2f clk periods from the reset returned %0d, expected %0d or 0",
+                                   register_name(address), offsets[i], side_read_value, counts[i % 4]));
+                else if (real'(ar_cycle) * period_ns > released && side_read_value !== 32'h0)
+                    fail($sformatf("%s read taken after the core reset returned %0d", register_name(address),
+                                   side_read_value));
+                note($sformatf("%s read %0.2f clk periods from the reset: offered for cycle %0d, taken at %0d, returned %0d of %0d",
+                               register_name(address), offsets[i], longint'(accept_edge / period_ns),
+                               ar_cycle, side_read_value, counts[i % 4]));
+            end
+
+            // right after the reset
+            read_register(address, value);
+            if (value !== 32'h0)
+                fail($sformatf("%s reads %0d after the core reset", register_name(address), value));
+            counter_base = '{default: '0};
+        end
+        play_events(id, 1, 3);
+        settle();
+        check_counters(3, tracks_in(id, 1, 3));
+    endtask
+
+    // A core reset after track 20 of 48 cuts the list going out, and the
+    // remaining tracks form event 0 with the restart flag and their own counts.
+    task automatic test_restart();
+        int id, reset_record;
+
+        load_case("restart", id);
+        reset_record = find_record(id, 0, 4'd5);
+        if (reset_record < 0 || case_events[id] < 3)
+            fail("restart: the case has no core reset");
+        else
+            run_restart(id, reset_record);
+    endtask
+
+    task automatic run_restart(input int id, input int reset_record);
+        int lists;
+
+        trk_stall_pct = 0;
+        vtx_stall_pct = 20;
+        axi_stall_pct = 20;
+        power_up();
+        check_status_zero("after power-up");
+        play_prefix(id);
+
+        // one word of the list of event 0 goes out, the rest waits
+        vtx_force = 2;
+        play(id, case_prefix[id], reset_record - 1);
+        do
+            @(posedge clk_sample);
+        while (!vtx_valid);
+        vtx_force = 1;
+        @(posedge clk_sample);
+        vtx_force = 2;
+        @(posedge clk_drive);
+        while (open_tracks < 20 || trk_busy)
+            @(posedge clk_drive);
+        lists = lists_done;
+        if (outcomes.size() != 1 || word_index != 1 || open_tracks != 20)
+            fail($sformatf("restart: %0d events outstanding, %0d words of event 0 out, %0d tracks open",
+                           outcomes.size(), word_index, open_tracks));
+
+        wait_inside_cycle();
+        rst_n = 0;
+        check_core_outputs_low("core reset after track 20");
+        if (lists_done != lists)
+            fail("restart: the list of event 0 ended with its last word despite the reset");
+        vtx_force = 0;
+        open_tracks = 0;
+        repeat (5)
+            @(posedge ctl_clk);
+        wait_inside_cycle();
+        rst_n = 1;
+
+        // the finder sends the rest once trk_ready returns
+        play(id, reset_record + 1, case_records[id] - 1);
+        settle();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Scan test mode
     // ------------------------------------------------------------------------
     // With scan_mode set each reset input acts on its domain directly, so a
@@ -1680,7 +2320,6 @@ module dvf_tb;
             return;
         end
         scan_mode         = 1;
-        axi_release_edges = 0;
         trk_stall_pct     = 0;
         vtx_stall_pct     = 20;
         axi_stall_pct     = 20;
@@ -1695,7 +2334,6 @@ module dvf_tb;
         wait_inside_cycle();
         rst_n     = 0;
         ctl_rst_n = 0;
-        core_reset_cut();
         check_core_outputs_low("both resets in scan mode");
         check_control_outputs_low("both resets in scan mode");
         repeat (2)
@@ -1734,7 +2372,6 @@ module dvf_tb;
                 @(posedge clk_drive);
             wait_inside_cycle();
             rst_n = 0;
-            core_reset_cut();
             check_core_outputs_low($sformatf("core reset %0d cycles after an end of event", delay));
             wait_inside_cycle();
             rst_n = 1;
@@ -1753,13 +2390,39 @@ module dvf_tb;
     // ========================================================================
     logic finished = 0;
 
+    // A list of tests separated by commas runs them one after another in one
+    // simulation, each from its own power-up.
     initial begin
+        string names [$];
+        int    start = 0;
+
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_dir));
         $display("dvf_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
 
-        case (test_name)
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                names.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+        foreach (names[i])
+            run_test(names[i]);
+        finished = 1;
+        $finish;
+    end
+
+    task automatic run_test(input string name);
+        trk_stall_pct   = 0;
+        vtx_stall_pct   = 0;
+        axi_stall_pct   = 0;
+        axi_force_ready = 0;
+        axi_hold        = 0;
+        vtx_force       = 0;
+        trk_hold        = 0;
+        scan_mode       = 0;
+
+        case (name)
             "random": begin
                 trk_stall_pct = 30;
                 vtx_stall_pct = 30;
@@ -1790,11 +2453,13 @@ module dvf_tb;
                 run_case("binning");
             end
             "scan":   test_scan();
-            default:  fail($sformatf("unknown test %s", test_name));
+            "reset_timing":       test_reset_timing();
+            "enable_gap":         test_enable_gap();
+            "counter_read_reset": test_counter_read_reset();
+            "restart":            test_restart();
+            default:  fail($sformatf("unknown test %s", name));
         endcase
-        finished = 1;
-        $finish;
-    end
+    endtask
 
     // ------------------------------------------------------------------------
     // Watchdog

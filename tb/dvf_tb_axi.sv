@@ -10,8 +10,8 @@ module dvf_tb_axi #(
 ) (
     input  logic        ctl_sample,
     input  logic        ctl_drive,
-    input  logic        ctl_rst_n,
-    input  logic        rst_n,
+    input  logic        control_clear,
+    input  logic        core_clear,
     input  logic        checks_on,
     input  int          seed,
     input  int          stall_pct,
@@ -19,7 +19,6 @@ module dvf_tb_axi #(
     input  logic        hold_responses,
     input  logic        wait_valid,
     input  logic        abort,
-    input  int          release_edges,
 
     output logic        axi_awvalid,
     input  logic        axi_awready,
@@ -83,7 +82,6 @@ module dvf_tb_axi #(
     int          reads_taken    = 0;
     int          reads_done     = 0;
     int          epoch          = 0;
-    int          since_release  = 0;
     logic [31:0] read_value     = '0;
     logic [31:0] read_log [$];
     logic        b_held         = 0;
@@ -92,9 +90,10 @@ module dvf_tb_axi #(
     logic [31:0] r_held_data    = '0;
     logic [1:0]  r_held_resp    = '0;
 
-    // A control reset loses the pending response, so nothing is owed after it.
+    // The edge at which a control reset clears the outputs discards every
+    // access taken so far, so nothing is owed after it.
     initial forever begin
-        @(negedge ctl_rst_n);
+        @(posedge control_clear);
         epoch++;
         writes_done = writes_taken;
         reads_done  = reads_taken;
@@ -106,11 +105,6 @@ module dvf_tb_axi #(
         logic aw_fire, w_fire, b_fire, ar_fire, r_fire;
 
         @(posedge ctl_sample);
-        if (!ctl_rst_n)
-            since_release = 0;
-        else if (since_release < 1000)
-            since_release++;
-
         aw_fire = axi_awvalid & axi_awready;
         w_fire  = axi_wvalid  & axi_wready;
         b_fire  = axi_bvalid  & axi_bready;
@@ -118,18 +112,17 @@ module dvf_tb_axi #(
         r_fire  = axi_rvalid  & axi_rready;
 
         if (checks_on) begin
-            if (since_release <= release_edges &&
-                (axi_awready | axi_wready | axi_arready | axi_bvalid | axi_rvalid))
+            if (control_clear && (axi_awready | axi_wready | axi_arready | axi_bvalid | axi_rvalid))
                 fail($sformatf("output high in control reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                                axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-            if (!rst_n && (axi_awready | axi_wready | axi_arready))
+            if (core_clear && (axi_awready | axi_wready | axi_arready))
                 fail($sformatf("ready high in core reset (awready %b wready %b arready %b)",
                                axi_awready, axi_wready, axi_arready));
             if (aw_fire != w_fire)
                 fail($sformatf("write address and data taken apart (aw %b w %b)", aw_fire, w_fire));
-            if (b_held && (!axi_bvalid || axi_bresp != b_held_resp))
+            if (b_held && !control_clear && (!axi_bvalid || axi_bresp != b_held_resp))
                 fail("write response withdrawn or changed before it was taken");
-            if (r_held && (!axi_rvalid || axi_rdata != r_held_data || axi_rresp != r_held_resp))
+            if (r_held && !control_clear && (!axi_rvalid || axi_rdata != r_held_data || axi_rresp != r_held_resp))
                 fail($sformatf("read response withdrawn or changed before it was taken (%h then %b %h)",
                                r_held_data, axi_rvalid, axi_rdata));
             if (axi_bvalid && axi_bresp != 2'b00)
