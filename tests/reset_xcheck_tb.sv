@@ -156,35 +156,77 @@ module reset_xcheck_tb;
 
     assign ready_valid = {axi_rvalid, axi_bvalid, axi_arready, axi_wready, axi_awready, vtx_valid, trk_ready};
 
+    // Every change of a ready or valid output, once its domain has been
+    // reset, must fall on a rising edge of its own clock.
+    bit      core_seen;
+    bit      ctl_seen;
+    realtime last_clk_edge;
+    realtime last_ctl_edge;
+    int      off_edge;
+
+    always @(posedge clk)
+        last_clk_edge = $realtime;
+
+    always @(posedge ctl_clk)
+        last_ctl_edge = $realtime;
+
     for (genvar i = 0; i < OUTPUTS; i++) begin : g_changed
-        always @(ready_valid[i])
+        always @(ready_valid[i]) begin
             changed[i] = $realtime;
+            if ((CLK_OUTPUTS[i] ? core_seen : ctl_seen && core_seen) &&
+                $realtime != (CLK_OUTPUTS[i] ? last_clk_edge : last_ctl_edge)) begin
+                off_edge++;
+                fail($sformatf("%s changed to %b at %.4f ns, between edges of its clock",
+                               OUTPUT_NAME[i], ready_valid[i], $realtime));
+            end
+        end
     end
 
     // ========================================================================
     // Reset state
     // ========================================================================
-    // Edges are counted from each release, because the outputs must stay low
-    // for two edges of their clock after it.
-    bit      core_seen;
-    bit      ctl_seen;
+    // Both edges of a reset pass a two-stage synchronizer, so the ready and
+    // valid outputs are low from the third edge of their clock after the
+    // reset input falls until the third edge after it rises. Edges are
+    // counted from each fall and from each release. An output is first
+    // expected known once its domain's reset has reached it.
+    localparam int REACH_EDGES = 3;
+
     int      core_clk_edges;
     int      core_ctl_edges;
     int      ctl_edges;
+    int      core_clk_low;
+    int      core_ctl_low;
+    int      ctl_low;
     int      core_reset_edges;
     int      assertions;
     int      outputs_high;
 
     always @(posedge clk) begin
         core_clk_edges = rst_n ? core_clk_edges + 1 : 0;
+        core_clk_low   = rst_n ? 0 : core_clk_low + 1;
         if (core_seen && rst_n === 1'b0)
             core_reset_edges++;
     end
 
     always @(posedge ctl_clk) begin
         core_ctl_edges = rst_n ? core_ctl_edges + 1 : 0;
+        core_ctl_low   = rst_n ? 0 : core_ctl_low + 1;
         ctl_edges      = ctl_rst_n ? ctl_edges + 1 : 0;
+        ctl_low        = ctl_rst_n ? 0 : ctl_low + 1;
+        if (ctl_low >= REACH_EDGES && core_ctl_low >= REACH_EDGES)
+            ctl_seen = 1;
     end
+
+    always @(posedge clk) begin
+        if (core_clk_low >= REACH_EDGES)
+            core_seen = 1;
+    end
+
+    // Low from the third edge after the fall until the third after the release
+    function automatic bit held_low(logic reset_n, int low_edges, int high_edges);
+        return reset_n !== 1'b1 ? low_edges >= REACH_EDGES : high_edges < REACH_EDGES;
+    endfunction
 
     // ========================================================================
     // Sampled checks
@@ -221,7 +263,7 @@ module reset_xcheck_tb;
             must_be_known("vtx_last", vtx_last);
             if (vtx_valid === 1'b1)
                 must_be_known("vtx_data", vtx_data);
-            if (rst_n !== 1'b1 || core_clk_edges < 2)
+            if (held_low(rst_n, core_clk_low, core_clk_edges))
                 must_be_low(CLK_OUTPUTS, "within the core reset");
         end
     end
@@ -243,9 +285,9 @@ module reset_xcheck_tb;
                 must_be_known("axi_rdata", axi_rdata);
                 must_be_known("axi_rresp", axi_rresp);
             end
-            if (ctl_rst_n !== 1'b1 || ctl_edges < 2)
+            if (held_low(ctl_rst_n, ctl_low, ctl_edges))
                 must_be_low(CTL_OUTPUTS, "within the control reset");
-            if (rst_n !== 1'b1 || core_ctl_edges < 2)
+            if (held_low(rst_n, core_ctl_low, core_ctl_edges))
                 must_be_low(AXI_READIES, "within the core reset");
         end
     end
@@ -253,24 +295,26 @@ module reset_xcheck_tb;
     // ========================================================================
     // Reset assertion
     // ========================================================================
-    // Each ready and valid output is its register ANDed with the synchronized
-    // reset, so it must be low one picosecond later, having changed at the
-    // very time of the assertion.
+    // The reset input is asserted inside a clock period. No ready or valid
+    // output may change then, and each affected one must be low after the
+    // third edge of its own clock. A handshake can lower it earlier, so the
+    // edge at which it falls is left to the testbench, and only the rule
+    // that it changes at edges of its clock is held here.
     task automatic assert_resets(bit core, bit control, string label);
         logic [OUTPUTS-1:0] previous = ready_valid;
         logic [OUTPUTS-1:0] affected = (core ? CORE_OUTPUTS : '0) | (control ? CTL_OUTPUTS : '0);
         realtime            asserted = $realtime;
+        realtime            clk_reach;
+        realtime            ctl_reach;
+        int                 clk_count;
+        int                 ctl_count;
         string              high     = "";
         string              unset    = "";
 
-        if (core) begin
-            rst_n     = 0;
-            core_seen = 1;
-        end
-        if (control) begin
+        if (core)
+            rst_n = 0;
+        if (control)
             ctl_rst_n = 0;
-            ctl_seen  = 1;
-        end
         assertions++;
 
         for (int i = 0; i < OUTPUTS; i++) begin
@@ -285,15 +329,33 @@ module reset_xcheck_tb;
                  high.len() ? high : " none", unset.len() ? ", unknown before:" : "", unset);
 
         #(STEP);
+        for (int i = 0; i < OUTPUTS; i++)
+            if (changed[i] == asserted && previous[i] !== 1'bx)
+                fail($sformatf("%s: %s changed at the assertion, %.4f ns, between clock edges",
+                               label, OUTPUT_NAME[i], asserted));
+
+        // ctl_clk rises with every second clk edge, so its third edge after
+        // the assertion is also the last of the clk edges counted here.
+        clk_count = 0;
+        ctl_count = 0;
+        while (ctl_count < REACH_EDGES) begin
+            @(posedge clk);
+            #(STEP);
+            clk_count++;
+            if (clk_count == REACH_EDGES)
+                clk_reach = last_clk_edge;
+            if (last_ctl_edge == last_clk_edge)
+                ctl_count++;
+        end
+        ctl_reach = last_ctl_edge;
+
         for (int i = 0; i < OUTPUTS; i++) begin
+            realtime reach = CLK_OUTPUTS[i] ? clk_reach : ctl_reach;
             if (!affected[i])
                 continue;
             if (ready_valid[i] !== 1'b0)
-                fail($sformatf("%s: %s is %b 1 ps after the reset asserted at %.4f ns",
-                               label, OUTPUT_NAME[i], ready_valid[i], asserted));
-            else if (previous[i] !== 1'b0 && changed[i] != asserted)
-                fail($sformatf("%s: %s fell at %.4f ns, not with the reset at %.4f ns",
-                               label, OUTPUT_NAME[i], changed[i], asserted));
+                fail($sformatf("%s: %s is %b after the third edge of its clock, at %.4f ns",
+                               label, OUTPUT_NAME[i], ready_valid[i], reach));
         end
     endtask
 
@@ -416,7 +478,7 @@ module reset_xcheck_tb;
         // both resets from the unknown start
         #(0.2 - $realtime);
         assert_resets(0, 1, "ctl_rst_n alone from X");
-        #(0.5 - $realtime);
+        #(0.3);
         assert_resets(1, 0, "rst_n with ctl_rst_n from X");
         after_ctl_edges(HOLD_EDGES, RESET_DELAY);
         release_resets(0, 1);
@@ -483,7 +545,8 @@ module reset_xcheck_tb;
         #(STEP);
         $display("four-state: %0d clk and %0d ctl_clk samples checked, %0d unknown outputs",
                  clk_samples, ctl_samples, unknown);
-        $display("reset steps: %0d assertions, %0d outputs high before them", assertions, outputs_high);
+        $display("reset steps: %0d assertions, %0d outputs high before them, %0d changes between edges",
+                 assertions, outputs_high, off_edge);
         $display("clock gates: %0d of %0d open at all %0d clk edges in core reset",
                  gates_open, gates, core_reset_edges);
         if (gates == 0)
