@@ -54,7 +54,7 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
 # so they keep only a bound on the wire to those stages and no hold check.
 # The bound names the clear pins, because synthesis does not follow the
 # case analysis through the test bypass and would else time that too.
-set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}] -to [all_registers -async_pins]
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}] -to [get_pins {*.first_stage*/D}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
 # ----------------------------------------------------------------------------

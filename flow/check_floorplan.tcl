@@ -252,9 +252,9 @@ judge [expr {$clashes == 0}] "no supply wire on a reserved track ($clashes found
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# A flop that is not a scan flop is allowed only with its asynchronous
-# clear in use, which marks a reset synchronizer stage, and a latch only as
-# a lockup latch, whose output feeds scan inputs and scan outputs alone.
+# A flop that is not a scan flop is allowed only as a reset synchronizer
+# stage, and a latch only as a lockup latch, whose output feeds scan inputs
+# and scan outputs alone.
 proc lockup {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -278,8 +278,11 @@ foreach inst [$block getInsts] {
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
     if {[string match SDF* [$master getName]]} { incr scan_flops; continue }
     if {[regexp {^D[HL]Lx} [$master getName]] && [lockup $inst]} { incr lockups; continue }
-    set clear [$inst findITerm RESETN]
-    if {$clear ne "NULL" && [$clear getNet] ne "NULL"} {
+    set stage 0
+    foreach prefix $reset_synchronizers {
+        if {[string match $prefix.* [$inst getName]]} { set stage 1 }
+    }
+    if {$stage} {
         lappend unscanned [$inst getName]
         continue
     }

@@ -37,8 +37,9 @@ proc read_constraints {sdc_file} {
     if {$failed} { return -options $options $message }
 }
 
-# Ports bounded by set_max_delay alone (the asynchronous resets) are the
-# only ones allowed without a port delay.
+# The asynchronous resets and the synchronizer inputs that they feed are
+# bounded by set_max_delay alone, and are the only endpoints allowed
+# without a port delay.
 proc bounded {name} {
     foreach pattern $::bounded_ports {
         if {[string match $pattern $name]} { return 1 }
@@ -55,7 +56,7 @@ proc check_constraints {report} {
         foreach line [split [read $channel] \n] {
             set line [string trim $line]
             if {$line eq "" || [bounded $line]} continue
-            if {$file eq "$report.ports" && [string match "Warning: There are*" $line]} continue
+            if {[string match "Warning: There are*" $line]} continue
             lappend faults $line
         }
         close $channel

@@ -126,8 +126,8 @@ proc serpentine {flops column_width descending} {
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
-# The reset synchronizers (DFFASRHQN) have no scan twin, so no chain passes
-# through them and none ends on a first stage.
+# The reset synchronizer stages are left plain flops by the swap, so no
+# chain passes through them and none ends on a first stage.
 set domains {}
 set enable_source NULL
 foreach inst [$block getInsts] {

@@ -15,10 +15,21 @@ if {$enable_net eq "NULL"} {
     [$block findBTerm scan_en] connect $enable_net
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-    if {[regexp {^DFF[HL]QNx\d+_ASAP7_75t_} [[$inst getMaster] getName]]} { lappend flops $inst }
+proc synchronizer_stage {inst} {
+    foreach prefix $::reset_synchronizers {
+        if {[string match $prefix.* [$inst getName]]} { return 1 }
+    }
+    return 0
 }
+
+set flops {}
+set kept 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFF[HL]QNx\d+_ASAP7_75t_} [[$inst getMaster] getName]]} continue
+    if {[synchronizer_stage $inst]} { incr kept; continue }
+    lappend flops $inst
+}
+if {$kept != 8} { error "scan swap: $kept reset synchronizer stages found, 8 expected" }
 
 # The twin has two pins more, so the instance is made anew under its name.
 foreach inst $flops {
@@ -41,7 +52,7 @@ foreach inst $flops {
     [$scan findITerm SE] connect $enable_net
     if {[dict exists $nets D]} { [$scan findITerm SI] connect [dict get $nets D] }
 }
-puts "scan swap: [llength $flops] flops swapped"
+puts "scan swap: [llength $flops] flops swapped, $kept reset synchronizer stages kept"
 
 # ----------------------------------------------------------------------------
 # Clock gate test enables

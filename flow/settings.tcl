@@ -31,8 +31,9 @@ set rc_file      $platform_dir/setRC.tcl
 set site_name    asap7sc7p5t
 set macro_master fakeregfile_128x64
 
-# Ports that are bounded by set_max_delay instead of a port delay
-set bounded_ports {rst_n ctl_rst_n}
+# Ports and synchronizer inputs that are bounded by set_max_delay instead
+# of a port delay
+set bounded_ports {rst_n ctl_rst_n *.first_stage*/D}
 
 # Repair may not use the cells that synthesis was barred from either.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
@@ -58,6 +59,13 @@ set bank_channel     14.04
 set bank_pair_gap    0.0
 set macro_halo_x     1.08
 set macro_halo_y     0.54
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The reset synchronizers stay plain flops and off the chains, so that no
+# chain passes through or ends on a first stage.
+set reset_synchronizers {u_core_rst u_core_rst_ctl u_ctl_rst}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -89,13 +89,13 @@ reason = "every AXI response is OKAY"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_rst.stage", "u_core_rst_ctl.stage"]
+to     = ["u_core_rst.first_stage", "u_core_rst_ctl.first_stage"]
 modes  = ["func"]
-reason = "the core reset asserts asynchronously and is released through a synchronizer on each clock"
+reason = "the core reset enters a two-stage synchronizer on each clock, for assertion and release alike"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ctl_rst_n"]
-to     = ["u_ctl_rst.stage"]
+to     = ["u_ctl_rst.first_stage"]
 modes  = ["func"]
-reason = "the control reset asserts asynchronously and is released through its synchronizer"
+reason = "the control reset enters a two-stage synchronizer, for assertion and release alike"
