@@ -23,8 +23,8 @@ GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GD
           $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
           --allow-empty $(GDS_ALLOW_EMPTY) --top dvf --out $(BUILD)/6_final.gds
 
-.PHONY: cts route finish views gds backend backend-checks layout-image \
-        check-m7 check-slvt report-clock-trees report-update-loop
+.PHONY: cts route finish bus-spef views gds backend backend-checks layout-image \
+        check-m7 check-slvt check-bus-timing report-clock-trees report-update-loop
 
 backend: gds views $(BUILD)/fakeregfile_128x64_nopower.lib
 
@@ -73,12 +73,40 @@ $(BUILD)/finish.done: $(BUILD)/finish.inputs
 	$(call step,finish,$(FLOW_ENV) $(PNR_RUN) flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
+# Parasitics with the chip's M7 buses
+# ----------------------------------------------------------------------------
+# The reserved tracks are extracted with a bus wire on each, and the
+# couplings to them are then grounded at the Miller factor for the max copy
+# and dropped for the min copy. BUS_FACTOR above 2 is for stress runs.
+BUS_FACTOR ?= 2
+BUS_SPEFS  := $(BUILD)/6_final_bus_max.spef $(BUILD)/6_final_bus_min.spef
+
+BUS_SPEF_RUN = $(PYTHON) scripts/spef_bus_coupling.py $(BUILD)/6_final_bus.spef \
+               --max $(BUILD)/6_final_bus_max.spef --min $(BUILD)/6_final_bus_min.spef \
+               --nets $(BUILD)/6_final_bus_nets.txt --factor $(BUS_FACTOR)
+
+bus-spef: $(BUILD)/bus_spef.done
+
+$(BUILD)/bus_extract.inputs: $(BUILD)/finish.done FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(FLOW_BASE) flow/bus_context.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/bus_extract.done: $(BUILD)/bus_extract.inputs
+	$(call step,bus_extract,$(FLOW_ENV) $(PNR_RUN) flow/bus_context.tcl)
+
+$(BUILD)/bus_spef.inputs: $(BUILD)/bus_extract.done FORCE
+	$(call inputs,$(BUILD)/6_final_bus.spef scripts/spef_bus_coupling.py,$(BUS_SPEF_RUN))
+
+$(BUILD)/bus_spef.done: $(BUILD)/bus_spef.inputs
+	$(call step,bus_spef,$(BUS_SPEF_RUN))
+
+# ----------------------------------------------------------------------------
 # Timing views, one session a corner
 # ----------------------------------------------------------------------------
+# SS is written from the max bus copy and FF from the min one.
 views: $(BUILD)/views.done
 
-$(BUILD)/views.inputs: $(BUILD)/finish.done FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
+$(BUILD)/views.inputs: $(BUILD)/bus_spef.done FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(BUS_SPEFS) $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
 
 $(BUILD)/views.done: $(BUILD)/views.inputs
 	$(call step,views,$(FLOW_ENV) VIEW_CORNER=ss $(PNR_RUN) flow/finish.tcl && $(FLOW_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/finish.tcl)
@@ -97,7 +125,7 @@ $(BUILD)/gds.done: $(BUILD)/gds.inputs
 # ----------------------------------------------------------------------------
 # Project checks on the finished layout
 # ----------------------------------------------------------------------------
-backend-checks: check-m7 check-slvt report-clock-trees report-update-loop
+backend-checks: check-m7 check-slvt check-bus-timing report-clock-trees report-update-loop
 
 check-m7: $(BUILD)/finish.done
 	$(PYTHON) scripts/check_m7_reservation.py --def $(BUILD)/6_final.def --lef $(BUILD)/dvf.lef \
@@ -105,6 +133,11 @@ check-m7: $(BUILD)/finish.done
 
 check-slvt: $(BUILD)/finish.done
 	$(PYTHON) scripts/check_slvt_share.py --def $(BUILD)/6_final.def --limit 35
+
+# One session for each corner and mode, each with its log in logs/.
+check-bus-timing: $(BUILD)/bus_spef.done
+	@$(FLOW_ENV) SDC_SHIFT=$(SDC_SHIFT) $(PNR_RUN) scripts/bus_coupling_timing.tcl 2>&1 | grep -v '^\['; \
+	  exit $${PIPESTATUS[0]}
 
 report-clock-trees: $(BUILD)/finish.done
 	@DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \

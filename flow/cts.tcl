@@ -80,7 +80,7 @@ foreach inst $macros {
 # Clock trees
 # ----------------------------------------------------------------------------
 # The platform estimates clock wire at 51 ohm/um. The tree is routed on M4
-# to M7, so its wire is estimated as M5 (19 ohm/um).
+# to M6, so its wire is estimated as M5 (19 ohm/um).
 set clock_buffer  BUFx12_ASAP7_75t_L
 set clock_skew    30
 

@@ -14,7 +14,9 @@ set block_name dvf
 # and nothing else. With both corners in one session the fast view gets the
 # slow clock-to-output, and write_timing_model counts the clock port's
 # driving cell into every arc, so each view has a session of its own and a
-# copy of the SDC without set_driving_cell.
+# copy of the SDC without set_driving_cell. The views take the parasitics
+# with the chip's M7 buses beside the block, switching against it at SS
+# (max copy) and with it at FF (min copy).
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     set libs $slow_libs
@@ -33,7 +35,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
     set ::clock_tree_built 1
     read_constraints $view_sdc
-    read_spef $build_dir/6_final.spef
+    set side [dict get {ss max ff min} $corner]
+    read_spef $build_dir/6_final_bus_$side.spef
     write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
         $build_dir/${block_name}_$corner.lib
     exit

@@ -27,6 +27,15 @@ read_flow_constraints
 source $rc_file
 set_dont_use $dont_use_cells
 
+# Every M7 track of the block lies beside a reserved one, on which the chip
+# runs a bus that can switch against the block's wire. Extraction gives
+# about 0.14 fF/um of coupling to that neighbour, so the estimate charges M7
+# twice that on top of its own capacitance, and repair sees the worst case.
+set channel [open $rc_file]
+regexp {set_layer_rc -layer M7 -resistance (\S+) -capacitance (\S+)} [read $channel] -> m7_resistance m7_capacitance
+close $channel
+set_layer_rc -layer M7 -resistance $m7_resistance -capacitance [expr {$m7_capacitance + 2 * 0.14}]
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -99,7 +108,9 @@ puts "route: $reserved_count reserved $reserved_layer tracks, all blocked"
 # router reported as still holding free tracks, so M2 keeps 0.35.
 set congestion_report $build_dir/reports/route_congestion.rpt
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+# Clock nets stay off M7, so that no bus on a reserved track couples into
+# a clock.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-M6
 set_global_routing_layer_adjustment M2    0.35
 set_global_routing_layer_adjustment M3    0.25
 set_global_routing_layer_adjustment M4-M7 0.10
