@@ -161,6 +161,96 @@ it. A covering run marked planned has not been run yet.
        to 672 by the sign-off goal ``bench_fill_cycles``, and
        ``FIGURE event_cycles``.
 
+Second review
+=============
+
+A second review worked five more cases through the plan and the
+specification. Each was then shown or ruled out by a directed test or a
+timing check on the design as it stood, and fixed where it failed. The
+outcome of each is given in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - ``rst_n`` alone falls just before a ``clk`` edge while
+       ``vtx_valid`` is 1. The synchronizer cleared at once and its gate
+       pulled ``vtx_valid`` low inside the receiver's setup window, so one
+       receiver register could see a transfer and another not.
+       ``trk_ready`` and the AXI readies had the same fault, and static
+       timing does not constrain an asynchronous assertion.
+     - serious
+     - Fixed. Both edges of each reset pass a two-stage synchronizer in
+       every domain that the reset affects. Every valid and ready output
+       comes straight from a register, which the second stage clears at
+       the third edge, and the logic behind it is reset one edge later.
+     - Bench run ``test=reset_timing`` and a check in every run that
+       each valid and ready output changes only at an edge of its clock.
+       The four-state check holds the same rule. Both failed on the
+       previous RTL.
+   * - R12
+     - ``CTRL.enable`` is cleared during event N and the first track of
+       N+1 follows the end-of-event beat at once. The case assumed that
+       the registered ``trk_ready`` stays high for one more edge, so that
+       track would vote with the constants of the reset. Software also
+       had no idle status to wait for before reprogramming.
+     - moderate
+     - The first part held already: the ready register takes
+       ``trk_eoe`` from the pins, so ``trk_ready`` falls at the edge that
+       takes the end-of-event beat. The second was fixed with
+       ``STATUS.idle``, and the specification gives the sequence of
+       disable, wait for idle, reprogram and enable.
+     - Bench run ``test=enable_gap``, which offers the next event's
+       beats right behind the end-of-event beat, with the enable cleared
+       by a write and by ``ctl_rst_n``.
+   * - R13
+     - A counter read is accepted, its request crosses to ``clk`` and
+       ``rst_n`` alone asserts before the reply is captured. With a pulse
+       or toggle handshake the reply is lost and ``axi_rvalid`` never
+       rises.
+     - serious
+     - Already handled. The counters are ``clk`` registers read directly
+       on a ``ctl_clk`` edge as a timed path between related clocks, with
+       no handshake, and a core reset leaves the AXI slave running. The
+       specification now states that such a read returns the value
+       before the reset or 0.
+     - Bench run ``test=counter_read_reset``, with ``rst_n`` falling at
+       several offsets around the accept edge and the response stalled.
+   * - R14
+     - The track finder has sent 20 of 48 tracks when ``rst_n`` alone is
+       pulsed. After the clear it sends the other 28 and the
+       end-of-event beat, which the block takes as a whole event with a
+       normal-looking list.
+     - moderate
+     - The specification left this open. It now states that the
+       remaining beats form one event, and every word of the first list
+       after a core reset carries the restart flag in bit 29, so a
+       receiver can discard that list and any cut list before it. The
+       reference model and the RTL follow.
+     - Bench run ``test=restart`` against the model's words for tracks
+       21 to 48 alone, and the model test ``restart_flags``.
+   * - R15
+     - Every M7 track left to the block lies beside a reserved one, on
+       which the chip runs a bus at minimum spacing. The block's database
+       has nothing there, so extraction, sign-off and the timing views
+       leave out a coupling that doubles when the bus switches against
+       the block's wire.
+     - serious
+     - Fixed. A copy of the routed block is extracted with a wire on
+       every reserved track, and its couplings to them are grounded at
+       twice their value for setup and left out for hold. The hand-off
+       views are written from those copies. Clock nets are routed on M4
+       to M6 only, and the routing stage's estimate charges M7 with the
+       doubled coupling, so repair sees it.
+     - ``make check-bus-timing`` in both modes at SS and FF. On the
+       previous layout it failed with -39.5 ps of setup at SS.
+
 Other corrections
 =================
 

@@ -115,18 +115,22 @@ in reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are held
 low as well. After ``ctl_rst_n``, the event in flight still completes. The ingress
 samples ``CTRL.enable`` only between events, and the event controller
 takes its own copies of ``CTRL.spy`` and ``THRESHOLD`` at each copy swap.
+The first list after a core reset carries the restart flag, because its
+tracks may be the rest of an event that the reset cut.
 
 The reset scheme follows these rules:
 
-- Each reset pin is asserted asynchronously and released through a
-  two-flop synchronizer (``dvf_reset_sync``) of its own clock. In test mode
+- Each reset pin passes a two-flop synchronizer (``dvf_reset_sync``) in
+  every domain that it affects, for assertion and release alike, so that
+  no output of the block changes between clock edges. In test mode
   (``scan_mode`` at 1) the synchronizer passes its pin straight through.
 - Every other register uses a synchronous reset or none, because no ASAP7
   scan flop has an asynchronous reset.
-- A ready or valid output with a plain synchronous reset would stay high
-  through the first edge after the reset asserts. Every ready and valid
-  output is therefore its register ANDed with the domain's synchronized
-  reset, which falls at once.
+- Every ready and valid output comes straight from its register. The
+  synchronizer's second stage clears these registers at the third edge
+  after the pin falls, and a third stage resets the logic behind them one
+  edge later, so a transfer taken at the last high edge still finds that
+  logic running.
 - The enable of every clock gate instantiated through ``dvf_clock_gate`` is
   forced on while its domain is in reset, so the registers behind it see
   the reset edges.
@@ -296,11 +300,11 @@ Ports                          Clock        Sum                  Inside
 =============================  ===========  ===================  ========
 
 For ``vtx_ready``, ``axi_bready`` and ``axi_rready`` the budget covers one
-gate and the load enables of the output register and its skid buffer. The gate of
-``axi_awready``, ``axi_wready`` and ``axi_arready`` by the core reset
-takes ``rst_n`` through a second synchronizer on ``ctl_clk``
-(``u_core_rst_ctl``). A gate by the ``clk`` synchronizer would leave only
-892.8 - 700 - 65 = 128 ps, because a ``clk`` launch can come half a
+gate and the load enables of the output register and its skid buffer. The
+clear of ``axi_awready``, ``axi_wready`` and ``axi_arready`` by the core
+reset takes ``rst_n`` through a second synchronizer on ``ctl_clk``
+(``u_core_rst_ctl``). A clear from the ``clk`` synchronizer would leave
+only 892.8 - 700 - 65 = 128 ps, because a ``clk`` launch can come half a
 ``ctl_clk`` period before the capturing edge.
 
 Update loop
@@ -436,6 +440,15 @@ the core. In the block's own database these tracks carry routing
 blockages. The hand-off LEF obstructs M7 over the whole block except the
 reserved tracks, so the chip's router can use exactly those tracks.
 
+Every M7 track left to the block therefore lies beside a bus wire in the
+chip. Extraction gives about 0.14 fF/um of coupling to it, which counts
+twice when the bus switches against the block's wire and not at all when
+it switches with it. Clock nets are routed on M4 to M6 only, and the
+routing stage's estimate adds twice that coupling to M7, so repair sees
+it. A copy of the routed block is extracted with a wire on every reserved
+track, setup is timed with the couplings to them doubled and hold without
+them, and the hand-off timing views are written from the same copies.
+
 Power grid
 ----------
 
@@ -472,26 +485,50 @@ from the interface specification and checks every word. Its runs are
 selected by name (``test=NAME``) and are listed below. All of them
 together take under 40 seconds.
 
-============  =======================================================================
-Run           Stimulus and check
-============  =======================================================================
-``random``    random events and configuration, random stalls on both streams
-``workload``  48-track events back to back, prints ``FIGURE fill_cycles`` (longest
-              fill) and ``FIGURE event_cycles`` (mean interval between copy swaps)
-``spy``       spy mode, every bin of each event compared with the model
-``r1``        votes on one word at distances 1, 2 and 3, same and different bytes,
-              checked bin by bin in spy mode
-``resets``    each reset alone, before an edge with a transfer offered on every
-              port, after track 20 of a 48-track event and during a spy dump,
-              then an access in the first cycle after release
-``axi``       every register, byte strobes, read and write at one edge, random
-              stalls on the response channels
-``corner``    saturation, empty events, plateaus and ties, bins at the plane's
-              edges, points outside the sector
-============  =======================================================================
+========================  ===========================================================
+Run                       Stimulus and check
+========================  ===========================================================
+``random``                random events and configuration, random stalls on both
+                          streams
+``workload``              48-track events back to back, prints ``FIGURE
+                          fill_cycles`` (longest fill) and ``FIGURE event_cycles``
+                          (mean interval between copy swaps)
+``spy``                   spy mode, every bin of each event compared with the model
+``r1``                    votes on one word at distances 1, 2 and 3, same and
+                          different bytes, checked bin by bin in spy mode
+``resets``                each reset alone, before an edge with a transfer offered
+                          on every port, after track 20 of a 48-track event and
+                          during a spy dump, then an access in the first cycle
+                          after release
+``axi``                   every register, byte strobes, read and write at one edge,
+                          random stalls on the response channels
+``corner``                saturation, empty events, plateaus and ties, bins at the
+                          plane's edges, points outside the sector
+``peaks``                 dense local maxima in every tile of the plane
+``binning``               binning origins and shifts, checked bin by bin in spy mode
+``scan``                  resets with ``scan_mode`` at 1, which bypasses the
+                          synchronizers
+``reset_timing``          each reset alone asserted and released at several points
+                          inside a period with traffic on every port, outputs
+                          changing only at edges of their clock and low from the
+                          third edge
+``counter_read_reset``    counter reads accepted around a core reset, with the
+                          response stalled, one response each with the old value
+                          or 0
+``enable_gap``            the enable cleared during an event, by a write and by
+                          ``ctl_rst_n``, with the next event's beats right behind
+                          the end-of-event beat, then ``STATUS.idle``, new
+                          constants and an exact list
+``restart``               ``rst_n`` after track 20 of 48, the rest sent afterwards
+                          as one event with the restart flag
+========================  ===========================================================
 
 Every word and response must arrive exactly once. The macro model's
-collision error is active in every run.
+collision error is active in every run, and so is the check that every
+valid and ready output changes only at an edge of its clock. Sign-off
+allows at most 12 bench entries, so the last four runs share two
+entries (``test=reset_timing,counter_read_reset`` and
+``test=enable_gap,restart``), each run starting from its own power-up.
 
 Sign-off
 --------
@@ -520,6 +557,8 @@ utilization, skew, insertion    54% at the floorplan, ``ctl_clk`` insertion with
 SLVT share                      at most 35% of the cells
 M7 reservation                  no routed wire on a reserved track, and the LEF leaves
                                 exactly the reserved tracks open
+bus coupling timing             setup at SS and hold at SS and FF close in both modes
+                                with a switching bus wire on every reserved track
 floorplan check (CI)            utilization, keep-outs, pin sides, macro orientation,
                                 chains and routing layers
 ==============================  ==========================================================
@@ -531,9 +570,9 @@ Every register except the reset synchronizers is on one of 16 scan
 chains of near-equal length, between ``scan_in[15:0]`` and
 ``scan_out[15:0]`` on the north edge. Scan flops replace the plain flops
 after synthesis, and the chains are stitched then. A chain holds registers of one clock only, or crosses to the other
-clock through a lockup latch. The reset synchronizer flops keep their
-asynchronous clear, which no ASAP7 scan flop has, so they are left off the
-chains. No chain may end on the first stage of a synchronizer.
+clock through a lockup latch. The eight reset synchronizer flops stay
+plain flops and are left off the chains, so that no chain passes through
+or ends on the first stage of a synchronizer.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable
 of every clock gate through a buffer tree built by the flow. The
