@@ -1106,11 +1106,14 @@ module dvf_tb;
     // ========================================================================
     // Tests
     // ========================================================================
+    // From a random start the outputs mean nothing until the resets have
+    // cleared them at the third edge of each clock, so checks begin after
+    // the fourth ctl_clk edge.
     task automatic power_up();
         rst_n     = 0;
         ctl_rst_n = 0;
-        repeat (3)
-            @(posedge clk_drive);
+        repeat (4)
+            @(posedge ctl_drive);
         checks_on = 1;
         flush_tracks();
         core_reset_cut();
