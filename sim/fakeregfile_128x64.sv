@@ -17,6 +17,21 @@ module fakeregfile_128x64 (
 
     logic [63:0] memory [128];
 
+    // Power-up
+    // Until the block's reset has reached the bank registers the enables
+    // and addresses can hold anything, so a collision in the first edges
+    // of a run gives unknown data without an error. Every bench holds its
+    // resets from time zero for at least the eight clk edges that the
+    // specification asks for.
+    localparam int POWER_UP_EDGES = 8;
+
+    int read_edges = 0;
+
+    always_ff @(posedge rclk) begin
+        if (read_edges < POWER_UP_EDGES)
+            read_edges <= read_edges + 1;
+    end
+
     // ------------------------------------------------------------------------
     // Read port
     // ------------------------------------------------------------------------
@@ -31,7 +46,8 @@ module fakeregfile_128x64 (
             if ($isunknown(raddr_in)) begin
                 rdata_out <= 'x;
             end else if (wen_in === 1'b1 && waddr_in === raddr_in) begin
-                $error("%m: read and write of address %0d at one edge", raddr_in);
+                if (read_edges >= POWER_UP_EDGES)
+                    $error("%m: read and write of address %0d at one edge", raddr_in);
                 rdata_out <= 'x;
             end else begin
                 rdata_out <= memory[raddr_in];
