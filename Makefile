@@ -127,8 +127,10 @@ bench:
 ci: model bench ci-flow
 
 # The whole sign-off of the finished layout, then the project's own checks.
+# The run records its figures in runs/signoff.csv, which later runs are
+# compared with.
 signoff: backend
-	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff
+	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record
 	$(MAKE) -k backend-checks four-state scan-flush
 
 clean:
