@@ -26,4 +26,4 @@ EQUIV_RUN     = $(EQUIV_SCRIPT) $(BUILD) $(LANES) $(RTL)
 
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init
 
-EARLY_RUN = $(SIGNOFF_TOOL) run signoff/dvf.toml --early
+EARLY_RUN = $(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --early
