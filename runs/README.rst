@@ -29,11 +29,15 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
 4     d2e9869   placement        +56.4 ps    0         n/a        n/a       n/a    5,664       ``equivalence.rst``
 5     1406289   sign-off         +17.7 ps    0         +5.6 ps    0         0      7,107       ``final_signoff.rst``
                                                        (FF)
+6     42d4b57   sign-off         +19.7 ps    0         +5.2 ps    0         0      7,112       ``second_review.rst``
+                                                       (FF)
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
 after it, in ``42cce39``. Runs 1, 2 and 4 give the synthesized cell area;
-runs 3 and 5 the placed area that sign-off reports. Run 1 gives the
+runs 3, 5 and 6 the placed area that sign-off reports. Run 6 was made by
+``make signoff`` as one command, and with the chip's M7 buses beside the
+block its setup at SS is +4.7 ps in the project's bus coupling check. Run 1 gives the
 synthesized area of three and five lanes.
 
 Checks seen to fail
@@ -62,4 +66,11 @@ four-state check                    clock-gate wrapper without the reset      ``
                                     force-on; ``trk_ready`` not gated         1 ps after the reset asserted``; exit 1
 scan flush                          netlist with two SI nets of chain 3       ``125 of 257 bits arrive``, exit 1
                                     swapped
+four-state check, synchronized      the RTL of ``8255db3``, whose outputs     ``axi_awready changed to 0`` at the
+reset                               fall at the reset's assertion             assertion, between clock edges, exit 1
+bus coupling timing                 run 5's layout                            setup at SS -39.5 ps in ``func`` with the
+                                                                              buses, exit 1
+``spef_bus_coupling.py``            the SPEF of a layout without bus wires    ``no net matches chip_bus_*``, exit 1
+``bus_coupling_timing.tcl``         ``BUS_FACTOR=20``                         ``NEGATIVE slack with bus coupling in 2 of
+                                                                              2 checks, func at SS``, exit 1
 ==================================  ========================================  =============================================

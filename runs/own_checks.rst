@@ -4,8 +4,8 @@ Four-state reset check and scan flush
 
 .. sectnum::
 
-The block has two resets that assert asynchronously and 16 scan chains
-stitched after placement. Two short simulations show what the ports do
+The block has two resets, each taken through synchronizers on both edges,
+and 16 scan chains stitched after placement. Two short simulations show what the ports do
 from power-up and around each reset assertion, and whether every chain
 shifts: ``make four-state`` on the RTL and ``make scan-flush`` on the final
 netlist. Their simulator commands stand in ``tools/checks.mk``.
@@ -19,9 +19,10 @@ The two checks are listed below.
 Target          Runs on                              Passes when
 ==============  ===================================  ==================================================
 ``four-state``  the RTL, the models in ``sim/`` and  no control output is unknown at any sample after
-                ``tests/reset_xcheck_tb.sv``         the resets first assert, every ready and valid
-                                                     output is low in the time step of its reset's
-                                                     assertion and for two edges after release, and
+                ``tests/reset_xcheck_tb.sv``         the resets first reach them, every ready and
+                                                     valid output changes only at an edge of its
+                                                     clock and is low from the third edge after its
+                                                     reset falls until the third after release, and
                                                      every unit clock gate passes each ``clk`` edge
                                                      of a core reset
 ``scan-flush``  ``6_final.v`` of ``BUILD``, the      each ``scan_out`` repeats its own ``scan_in``
@@ -63,9 +64,14 @@ Step  Reset                               Outputs just before the assertion
                                           ``axi_bvalid`` high
 ====  ==================================  =====================================
 
-One picosecond after each assertion, every ready and valid output of the
-reset's domain must be 0, and one that was not 0 must have changed at the
-very time of the assertion. The AXI readies count in both domains.
+Sections 2.2 and 2.3 below describe the check as first written, when
+each reset cleared the outputs at the very time of its assertion. Since
+both edges of each reset pass the synchronizers (section 2.5), no ready or
+valid output may change at the assertion, each must be low one
+picosecond after the third edge of its own clock, and any change of these
+outputs, once its domain has been reset, must fall on a rising edge of
+its clock. Step 2 now follows step 1 by 0.3 ns, because each step waits
+for three ``ctl_clk`` edges. The AXI readies count in both domains.
 
 A checker bound into every ``dvf_clock_gate`` requires the gated clock to
 be 1 one picosecond after each ``clk`` edge at which the gate's reset is
@@ -148,6 +154,25 @@ assertion and up to the next edge::
     four-state: 1420 clk and 710 ctl_clk samples checked, 1 unknown outputs
 
 Both runs end with exit status 1.
+
+Synchronized reset
+------------------
+
+After the reset synchronizers were changed to take assertion through
+their stages as well, the check was run on the new RTL (``a8cd220``) and,
+with the same bench, on the RTL of ``8255db3``, whose outputs fall at the
+assertion. The first passes::
+
+    four-state: 1444 clk and 722 ctl_clk samples checked, 0 unknown outputs
+    reset steps: 6 assertions, 10 outputs high before them, 0 changes between edges
+    clock gates: 7 of 7 open at all 43 clk edges in core reset
+    reset xcheck: PASS
+
+The second fails at every assertion after power-up, with exit status 1::
+
+    error: axi_awready changed to 0 at 209.0150 ns, between edges of its clock
+    error: ctl_rst_n alone, write offered: axi_awready changed at the assertion, 209.0150 ns, between clock edges
+    error: trk_ready changed to 0 at 755.4090 ns, between edges of its clock
 
 Scan flush
 ==========

@@ -15,77 +15,95 @@ threshold and the counters.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, formats and rules) and [doc/plan.rst](doc/plan.rst) (units,
-clocking, resets, budgets and floorplan). The review findings and the
-tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
+clocking, resets, budgets and floorplan). The findings of both design
+reviews and the tests that cover them are in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
 The table compares the specification's targets with the measured
-figures. Sign-off figures come from run 5 of [runs/README.rst](runs/README.rst),
-the whole `signoff run signoff/dvf.toml` on the layout built from commit
-`1406289` (the later commits up to the freeze leave that layout byte for
-byte the same). Figures that rest on the register file's typical-only
-Liberty, timing into and out of the macros and all power and drop, are
-estimates.
+figures. Sign-off figures come from run 6 of [runs/README.rst](runs/README.rst),
+`make signoff` run as one command on an empty build folder at commit
+`42d4b57`: the flow to GDS and the views, the whole
+`signoff run signoff/dvf.toml --record` and the project's own checks. The
+later commits change no input of that layout but one line of
+`tools/tools.mk` that only the early sign-off reads, and the rebuilt DEF
+is byte for byte the same. Figures that rest on the register file's
+typical-only Liberty, timing into and out of the macros and all power and
+drop, are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 892.8 ps, slack >= 0 | +17.7 ps (`func`, SS) | sign-off, run 5 |
-| Hold at FF and SS | slack >= 0 | +5.6 ps (FF), +17.4 ps (SS) | sign-off, run 5 |
-| Shift mode, 5 ns | slack >= 0 | setup +1,815 ps, hold +5.6 ps | sign-off, run 5 |
+| Core clock, setup at SS | 892.8 ps, slack >= 0 | +19.7 ps (`func`, SS) | sign-off, run 6 |
+| Hold at FF and SS | slack >= 0 | +5.2 ps (FF), +16.0 ps (SS) | sign-off, run 6 |
+| Shift mode, 5 ns | slack >= 0 | setup +1,855 ps, hold +5.2 ps | sign-off, run 6 |
+| Timing with the chip's M7 buses beside the block | slack >= 0 (from the second review) | setup +4.7 ps at SS, hold +5.4 ps at FF, in the check's own extraction | `make check-bus-timing`, run 6 |
 | Longest fill, sustained 48-track events | <= 672 cycles | 492 cycles; mean event interval 455 | bench `test=workload`, goal `bench_fill_cycles` |
-| Placed timing bar at SS, scan flops and clock gates in | WNS >= -45 ps | -33.7 ps after placement of the frozen RTL (lane 0 binning stage), TNS -85 ps; +17.7 ps after the tree, routing and repair | `make place`, run 5 |
-| Lane count | 3 to 5, nearest 50,000 placed cells | 5 lanes, 47,552 placed cells (39,262 synthesized) | [runs/lanes.rst](runs/lanes.rst), sign-off |
+| Placed timing bar at SS, scan flops and clock gates in | WNS >= -45 ps | -11.7 ps after placement, TNS -11.7 ps; +19.7 ps after the tree, routing and repair | `make place`, sign-off, run 6 |
+| Lane count | 3 to 5, nearest 50,000 placed cells | 5 lanes, 47,494 placed cells (39,084 synthesized) | [runs/lanes.rst](runs/lanes.rst), sign-off, run 6 |
 | Outline | 3:2, 54% starting utilization | die 155.52 x 103.68 um (16,124.3 um2), core 149.04 x 99.36 um, 53.7% | floorplan check |
-| Scan | 16 chains, clock gating throughout | 16 chains of 478 to 479 flops, 1 lockup latch, every chain flushed; 824 clock gates | `make scan-flush`, synthesis |
+| Scan | 16 chains, clock gating throughout | 16 chains of 478 to 479 flops, 1 lockup latch, every chain flushed; 826 clock gates | `make scan-flush`, synthesis |
 | Signal layers | M1 to M7, every third M7 track free | 810 of 2,430 M7 tracks reserved, no wire on them, open in the LEF | `make check-m7` |
-| SLVT share | <= 35% of cells | 9.3% | `make check-slvt` |
-| Static IR drop | <= 3% per rail | 1.66% (11.6 mV), worst rail | sign-off, run 5 |
-| Power at the workload | estimate, 2.5 mW per SRAM | 33.9 mW, of which 20.0 mW for the eight SRAMs | sign-off, run 5 |
-| Clock trees | bounded skew, ctl_clk within 40 ps of clk | skew 32.7 ps (clk), 12.8 ps (ctl_clk); mean arrivals 6.8 ps apart | `make report-clock-trees` |
+| SLVT share | <= 35% of cells | 6.2% | `make check-slvt` |
+| Static IR drop | <= 3% per rail | 1.58% (11.0 mV), worst rail | sign-off, run 6 |
+| Power at the workload | estimate, 2.5 mW per SRAM | 34.2 mW, of which 20.0 mW for the eight SRAMs | sign-off, run 6 |
+| Clock trees | bounded skew, ctl_clk within 40 ps of clk | skew 35.3 ps (clk), 11.3 ps (ctl_clk); mean arrivals 14.9 ps apart | `make report-clock-trees`, run 6 |
 | Update loop | every path closed, no exception | all 90 source and register pairs met at SS, none excepted | `make report-update-loop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants (after commit `c81105b`) |
-| DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 5 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage, run 6 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run 6 |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 6 |
 
 ## Status
 
-The RTL and the outline are frozen (section 11 of
-[doc/plan.rst](doc/plan.rst)). Later RTL changes need a reason from a
-report, a review or a failing test.
+The outline is frozen (section 11 of [doc/plan.rst](doc/plan.rst)). The
+RTL changed after the freeze only for the second design review (R11, R12
+and R14 in [doc/design_review.rst](doc/design_review.rst)): both edges of
+each reset now pass the synchronizers, `STATUS.idle` tells software when
+it may reprogram, and the first list after a core reset carries a restart
+flag. The outline stays as frozen.
 
-The whole sign-off run gives **SIGNOFF PASS** on the layout of commit
-`1406289` (run 5): 28 checks passed, and six had nothing to judge
-(`frozen`: no ECO yet; `antenna`: ASAP7 has no antenna rules; `rebuilt`:
-no committed views; `levels`: no hardened block; `faults`: none listed;
-`record`: that run wrote `runs/signoff.csv`, which later runs are held
-to). The run was made as `make backend` on an empty build folder, then
-`signoff run signoff/dvf.toml --record` and the project's own checks,
-which are the three steps of `make signoff`; `make signoff` itself was not
-run as one command.
+`make signoff`, run as one command on an empty build folder at commit
+`42d4b57` (run 6), gives **SIGNOFF PASS**: 28 checks passed, and six had
+nothing to judge (`frozen`: no ECO yet; `antenna`: ASAP7 has no antenna
+rules; `rebuilt`: no committed views; `levels`: no hardened block;
+`faults`: none listed; `record`: that run wrote `runs/signoff.csv`, which
+later runs are held to). Every one of the project's own checks passed in
+the same command. It took 37.5 minutes on 8 threads, of which about three
+went on redoing the tree and routing stages after a mid-run edit of
+`tools/tools.mk`; the rebuilt layout was byte for byte the same.
 
 Closed:
 
-- The full-size RTL with five lanes passes all ten bench runs, with
-  coverage and mutants in CI; the review table names a covering run for
-  each of R1 to R10.
+- The full-size RTL with five lanes passes all fourteen bench runs (in
+  twelve entries, as sign-off allows), on the RTL and on both netlists
+  from four starts, with coverage and mutants in CI; the review table
+  names a covering run for each of R1 to R15.
+- The routed block closes setup and hold with a switching bus wire on
+  every reserved M7 track beside it, and the hand-off timing views are
+  written from that extraction (`make check-bus-timing`).
 - The flow runs from RTL to GDS, LEF, Liberty at SS and FF, netlist, SPEF
   and SDC in about four minutes (`make backend`).
 - The netlist of the flow is proved equal to the RTL in CI.
 - The project's own checks pass: four-state reset check, scan flush,
-  M7 reservation, SLVT share, clock trees and update loop.
+  M7 reservation, bus coupling timing, SLVT share, clock trees and update
+  loop.
 
 Open:
 
 - Every figure that involves the register files rests on their
   typical-only Liberty with a 10% derate, and power and drop on the
   specified 2.5 mW per macro, so they are estimates.
-- Hold closes with +5.6 ps at FF, which leaves little for the chip's own
+- Hold closes with +5.2 ps at FF, which leaves little for the chip's own
   clock offset beyond the 40 ps that the constraints already carry.
+- The bus coupling check is a static bound with its own extraction: every
+  bus wire is taken to switch against every block wire at the worst time,
+  with no timing windows and no noise check, and its slack differs from
+  sign-off's by a few picoseconds because sign-off's extraction sets its
+  own via resistances. Its setup margin at SS is +4.7 ps.
 - The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
   are rebuilt by `make backend` and not committed, so sign-off's `rebuilt`
   check has nothing to compare.
-- DRC passes with 18,614 markers of the classes that stock ASAP7 blocks
+- DRC passes with 19,467 markers of the classes that stock ASAP7 blocks
   also show, which sign-off counts apart.
 
 Weaknesses found and not closed:
@@ -100,9 +118,17 @@ Weaknesses found and not closed:
   the lost reset of the fill-time flag (no histogram write follows a core
   reset before the next dispatch reloads it), the stall counter's add of
   zero, and the start term of the readout's idle output (no second start
-  can come in the start cycle). The mutation check was not rerun on the
-  layout's own commit after the AXI case was extended; sign-off run 5
-  counted 28 of 30 and 17 of 20 before that change.
+  can come in the start cycle).
+- A spy dump has no spare bit, so the first dump after a core reset
+  carries no restart flag; calibration software must discard it itself.
+- The register-file model gives no collision error in the first eight
+  edges of a run, before the block's reset has reached the banks, and the
+  bench judges the ports only from the fourth `ctl_clk` edge of power-up.
+- The reset runs take a control reset's AXI responses as withdrawn at the
+  third edge, so an early clear of `axi_bvalid` or `axi_rvalid` shows only
+  when a random stall happens to hold a response there, and `STATUS.idle`
+  is not checked in the window after an end-of-event beat while votes are
+  still being written.
 
 ## Building
 
@@ -118,9 +144,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make ci` | The test command: model tests, the bench, coverage and mutants through sign-off, the flow through placement with its checks, equivalence and the early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan stitching |
 | `make backend` | Clock trees, routing, final layout, GDS, LEF and Liberty views at SS and FF |
-| `make backend-checks` | M7 reservation, SLVT share, clock trees, update-loop timing |
+| `make backend-checks` | M7 reservation, SLVT share, bus coupling timing, clock trees, update-loop timing |
 | `make four-state`, `make scan-flush` | Four-state reset check on the RTL, scan flush of the final netlist |
-| `make signoff` | Everything above from a clean build, then the full sign-off run |
+| `make signoff` | Everything above from a clean build, then the full sign-off run, which records its figures in `runs/signoff.csv` |
 
 Every stage writes its database to `build/dvf/` and is redone only when
 the content of its inputs changes. CI runs `.ci/run`, which installs
