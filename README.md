@@ -48,7 +48,7 @@ drop, are estimates.
 | Static IR drop | <= 3% per rail | 1.58% (11.0 mV), worst rail | sign-off, run 6 |
 | Power at the workload | estimate, 2.5 mW per SRAM | 34.2 mW, of which 20.0 mW for the eight SRAMs | sign-off, run 6 |
 | Clock trees | bounded skew, ctl_clk within 40 ps of clk | skew 35.3 ps (clk), 11.3 ps (ctl_clk); mean arrivals 14.9 ps apart | `make report-clock-trees`, run 6 |
-| Update loop | every path closed, no exception | all 90 source and register pairs met at SS, none excepted | `make report-update-loop` |
+| Update loop | every path closed, no exception | all 88 source and register pairs met at SS, none excepted | `make report-update-loop`, run 6 |
 | Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage, run 6 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run 6 |
 | DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 6 |
