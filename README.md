@@ -72,6 +72,12 @@ the same command. It took 37.5 minutes on 8 threads, of which about three
 went on redoing the tree and routing stages after a mid-run edit of
 `tools/tools.mk`; the rebuilt layout was byte for byte the same.
 
+Nothing is pending: every check of run 6 and every project check passed,
+and no limit was found to misstate the requirements, so neither
+`signoff/pending` nor `tb/pending` exists. CI (`.ci/run`) passed on clean
+clones of `5c08876` (17 min 8 s) and `5a77198` (16 min 31 s); the commits
+after those change only the README.
+
 Closed:
 
 - The full-size RTL with five lanes passes all fourteen bench runs (in
@@ -163,6 +169,6 @@ pytest and calls `make ci`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Floorplan, power grid, placement, scan, clock tree, routing and finishing stages; own checks |
 | `tools/` | Everything that names the tools |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration and locked limits; a `pending` list stands here while a target is unmet |
 | `runs/` | Runs table and run records |
 | `doc/` | Specification, plan and review |
