@@ -63,3 +63,8 @@ macro_mw.fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_fill_cycles"
 max = 672
+
+# Frozen outline: die 155.52 x 103.68 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16124.32
