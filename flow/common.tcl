@@ -67,6 +67,90 @@ proc check_constraints {report} {
     }
 }
 
+# Hold on the scan paths is repaired in the functional mode: scan_en is
+# left free, so the SI pins are timed at the functional clocks.
+proc read_flow_constraints {} {
+    read_constraints $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Every M7 track of the block lies beside a reserved one, on which the chip
+# runs a bus that can switch against the block's wire. Extraction gives
+# about 0.14 fF/um of coupling to that neighbour, so the estimate charges M7
+# twice that on top of its own capacitance, and repair sees the worst case.
+proc charge_bus_coupling {} {
+    set channel [open $::rc_file]
+    regexp {set_layer_rc -layer M7 -resistance (\S+) -capacitance (\S+)} [read $channel] -> resistance capacitance
+    close $channel
+    set_layer_rc -layer M7 -resistance $resistance -capacitance [expr {$capacitance + 2 * 0.14}]
+}
+
+# ----------------------------------------------------------------------------
+# Timing summaries
+# ----------------------------------------------------------------------------
+# Worst and total slack at each corner
+proc corner_summary {scene} {
+    set lines {}
+    foreach side {max min} {
+        set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+        set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1]
+        set total 0.0
+        foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+        set wns [expr {[llength $worst] ? [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]] : 0.0}]
+        lappend lines [format "%-3s %-5s worst %9.1f ps  total %11.1f ps  failing %6d" \
+            $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $total [llength $failing]]
+    }
+    return [join $lines \n]
+}
+
+proc write_timing_summary {file} {
+    set text [join [lmap scene {ss ff} { corner_summary $scene }] \n]
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
+    puts $text
+}
+
+# Hold endpoints at one corner by class, with their worst slack and the
+# count under the margin. Register-file inputs and the paths between clk
+# and ctl_clk carry 50 ps of hold in the constraints.
+proc hold_classes {scene margin} {
+    set worst {}
+    set under {}
+    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$margin + 20}] \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set pin   [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set start [get_property $path startpoint_clock]
+        set end   [get_property $path endpoint_clock]
+        if {[get_property $pin is_port]} {
+            set class "output port"
+        } elseif {[get_property [get_cells -of_objects $pin] is_memory]} {
+            set class "register file"
+        } elseif {$start ne "" && $end ne "" && [get_name $start] ne [get_name $end]} {
+            set class "clk and ctl_clk"
+        } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+            set class "scan input"
+        } else {
+            set class "register"
+        }
+        if {![dict exists $worst $class] || $slack < [dict get $worst $class]} { dict set worst $class $slack }
+        if {$slack < $margin} { dict incr under $class }
+    }
+    set lines [list [format "%-3s %-16s %10s %14s" $scene class "worst (ps)" "under $margin ps"]]
+    foreach class {"register file" "clk and ctl_clk" "scan input" "output port" "register"} {
+        if {![dict exists $worst $class]} {
+            lappend lines [format "%-3s %-16s %10s %14s" $scene $class "-" 0]
+            continue
+        }
+        lappend lines [format "%-3s %-16s %10.1f %14d" $scene $class [dict get $worst $class] \
+            [expr {[dict exists $under $class] ? [dict get $under $class] : 0}]]
+    }
+    return [join $lines \n]
+}
+
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------

@@ -16,13 +16,6 @@ foreach lib $slow_libs { read_liberty -corner ss $lib }
 foreach lib $fast_libs { read_liberty -corner ff $lib }
 read_db $build_dir/3_place.odb
 
-# Hold on the scan paths is repaired in the functional mode: scan_en is
-# left free, so the SI pins are timed at the functional clocks.
-proc read_flow_constraints {} {
-    read_constraints $::env(SDC_FILE)
-    unset_case_analysis [get_ports scan_en]
-}
-
 read_flow_constraints
 source $rc_file
 set_dont_use $dont_use_cells
@@ -289,30 +282,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Worst and total slack at each corner
-proc corner_summary {scene} {
-    set lines {}
-    foreach side {max min} {
-        set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-        set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
-            -group_path_count 100000 -endpoint_path_count 1]
-        set total 0.0
-        foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
-        set wns [expr {[llength $worst] ? [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]] : 0.0}]
-        lappend lines [format "%-3s %-5s worst %9.1f ps  total %11.1f ps  failing %6d" \
-            $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $total [llength $failing]]
-    }
-    return [join $lines \n]
-}
-
-proc write_timing_summary {file} {
-    set text [join [lmap scene {ss ff} { corner_summary $scene }] \n]
-    set channel [open $file w]
-    puts $channel $text
-    close $channel
-    puts $text
-}
-
 write_timing_summary $build_dir/reports/cts_timing.rpt
 report_clock_skew    > $build_dir/reports/cts_skew.rpt
 report_clock_latency > $build_dir/reports/cts_latency.rpt

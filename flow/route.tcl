@@ -15,55 +15,17 @@ foreach lib $slow_libs { read_liberty -corner ss $lib }
 foreach lib $fast_libs { read_liberty -corner ff $lib }
 read_db $build_dir/4_cts.odb
 
-# As in the tree stage, scan_en stays free so that the shift paths keep
-# their hold repair.
-proc read_flow_constraints {} {
-    read_constraints $::env(SDC_FILE)
-    unset_case_analysis [get_ports scan_en]
-}
-
 set ::clock_tree_built 1
 read_flow_constraints
 source $rc_file
 set_dont_use $dont_use_cells
 
-# Every M7 track of the block lies beside a reserved one, on which the chip
-# runs a bus that can switch against the block's wire. Extraction gives
-# about 0.14 fF/um of coupling to that neighbour, so the estimate charges M7
-# twice that on top of its own capacitance, and repair sees the worst case.
-set channel [open $rc_file]
-regexp {set_layer_rc -layer M7 -resistance (\S+) -capacitance (\S+)} [read $channel] -> m7_resistance m7_capacitance
-close $channel
-set_layer_rc -layer M7 -resistance $m7_resistance -capacitance [expr {$m7_capacitance + 2 * 0.14}]
+charge_bus_coupling
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
-
-# Worst and total slack at each corner
-proc corner_summary {scene} {
-    set lines {}
-    foreach side {max min} {
-        set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-        set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
-            -group_path_count 100000 -endpoint_path_count 1]
-        set total 0.0
-        foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
-        set wns [expr {[llength $worst] ? [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]] : 0.0}]
-        lappend lines [format "%-3s %-5s worst %9.1f ps  total %11.1f ps  failing %6d" \
-            $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $total [llength $failing]]
-    }
-    return [join $lines \n]
-}
-
-proc write_timing_summary {file} {
-    set text [join [lmap scene {ss ff} { corner_summary $scene }] \n]
-    set channel [open $file w]
-    puts $channel $text
-    close $channel
-    puts $text
-}
 
 # ----------------------------------------------------------------------------
 # M7 reservation
