@@ -31,12 +31,78 @@ save_stage 3_1_global
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole design. Each
+# tied pin gets its own tie cell beside it, most of them at the register
+# files' write masks, and the constant nets must then hold no buffer.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 0.5 $port
+}
+
+# The constant responses (axi_bresp, axi_rresp) take their tie cells
+# straight, without the port buffer.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port_net [$bterm getNet]
+    set buffer [[lindex [$port_net getITerms] 0] getInst]
+    if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set tie_net [[$buffer findITerm A] getNet]
+    if {[llength [$tie_net getITerms]] != 2} continue
+    set tie_output [lsearch -inline -not [$tie_net getITerms] [$buffer findITerm A]]
+    if {![string match TIE* [[[$tie_output getInst] getMaster] getName]]} continue
+    odb::dbInst_destroy $buffer
+    $tie_output disconnect
+    odb::dbNet_destroy $tie_net
+    $tie_output connect $port_net
+}
+
+# Tie cells and the buffers on their nets, counted through any chain of
+# buffers
+proc constant_net_cells {} {
+    set ties 0
+    set buffers 0
+    set pins 0
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            incr ties
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+            }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } else {
+                incr pins
+            }
+        }
+        incr pins [llength [$net getBTerms]]
+    }
+    list $ties $buffers $pins
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # scan_en is held by case analysis, so its net is buffered only when asked.
 estimate_parasitics -placement
 repair_design -case_ports
 save_stage 3_2_repair
+
+lassign [constant_net_cells] ties buffers pins
+puts "place: $ties tie cells and $buffers buffers drive $pins constant pins and ports"
+if {$buffers} { error "place: $buffers buffers sit on constant nets" }
 
 # ----------------------------------------------------------------------------
 # Detailed placement
