@@ -23,7 +23,7 @@ GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GD
           $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
           --allow-empty $(GDS_ALLOW_EMPTY) --top dvf --out $(BUILD)/6_final.gds
 
-.PHONY: cts route finish bus-spef views gds backend backend-checks layout-image \
+.PHONY: cts route eco finish bus-spef views gds backend backend-checks layout-image \
         check-m7 check-slvt check-bus-timing report-clock-trees report-update-loop
 
 backend: gds views $(BUILD)/fakeregfile_128x64_nopower.lib
@@ -62,12 +62,42 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	$(call step,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
 
 # ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+# The routed layout is extracted with the chip's buses, as the final one is
+# below, and repaired on those parasitics.
+ROUTE_BUS_SPEF_RUN = $(PYTHON) scripts/spef_bus_coupling.py $(BUILD)/5_route_bus.spef \
+                     --max $(BUILD)/5_route_bus_max.spef --min $(BUILD)/5_route_bus_min.spef \
+                     --nets $(BUILD)/5_route_bus_nets.txt --factor $(BUS_FACTOR)
+
+eco: $(BUILD)/eco.done
+
+$(BUILD)/route_bus_extract.inputs: $(BUILD)/route.done FORCE
+	$(call inputs,$(BUILD)/5_route.odb $(FLOW_BASE) flow/bus_context.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/route_bus_extract.done: $(BUILD)/route_bus_extract.inputs
+	$(call step,route_bus_extract,$(FLOW_ENV) BUS_SOURCE=5_route $(PNR_RUN) flow/bus_context.tcl)
+
+$(BUILD)/route_bus_spef.inputs: $(BUILD)/route_bus_extract.done FORCE
+	$(call inputs,$(BUILD)/5_route_bus.spef scripts/spef_bus_coupling.py,$(ROUTE_BUS_SPEF_RUN))
+
+$(BUILD)/route_bus_spef.done: $(BUILD)/route_bus_spef.inputs
+	$(call step,route_bus_spef,$(ROUTE_BUS_SPEF_RUN))
+
+$(BUILD)/eco.inputs: $(BUILD)/route_bus_spef.done FORCE
+	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route_bus_max.spef $(BUILD)/5_route_bus_min.spef \
+	  $(SDC_FUNC) $(FLOW_BASE) flow/eco.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/eco.done: $(BUILD)/eco.inputs
+	$(call step,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
 # Final layout files and abstract
 # ----------------------------------------------------------------------------
 finish: $(BUILD)/finish.done
 
-$(BUILD)/finish.inputs: $(BUILD)/route.done FORCE
-	$(call inputs,$(BUILD)/5_route.odb $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
+$(BUILD)/finish.inputs: $(BUILD)/eco.done FORCE
+	$(call inputs,$(BUILD)/5_eco.odb $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
 
 $(BUILD)/finish.done: $(BUILD)/finish.inputs
 	$(call step,finish,$(FLOW_ENV) $(PNR_RUN) flow/finish.tcl)

@@ -5,7 +5,10 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/6_final.odb
+# The routed layout is extracted with the buses for the ECO stage, and the
+# final one for the views and the bus coupling check.
+set source [expr {[info exists ::env(BUS_SOURCE)] ? $::env(BUS_SOURCE) : "6_final"}]
+read_db $build_dir/$source.odb
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -55,4 +58,4 @@ puts [format "bus_context: %d bus nets and %d %s wires added, %.3f um long" \
 # The threshold is far below the default 0.1 fF, so that every short run
 # beside a bus wire is kept as a coupling and can be told from ground.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold 0.0001
-write_spef $build_dir/6_final_bus.spef
+write_spef $build_dir/${source}_bus.spef

@@ -43,7 +43,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 

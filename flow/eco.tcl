@@ -1,0 +1,128 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed, extracted layout
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+# ----------------------------------------------------------------------------
+# Corners and design
+# ----------------------------------------------------------------------------
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+define_corners ss ff
+foreach lib $slow_libs { read_liberty -corner ss $lib }
+foreach lib $fast_libs { read_liberty -corner ff $lib }
+read_db $build_dir/5_route.odb
+
+set ::clock_tree_built 1
+read_flow_constraints
+source $rc_file
+charge_bus_coupling
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics with the chip's buses
+# ----------------------------------------------------------------------------
+# Each corner takes the copy that binds there: SS the one with the bus
+# couplings grounded at twice their value, FF the one without them. Both
+# bound the plain extraction, so the repair serves sign-off and the bus
+# coupling check alike.
+read_spef -corner ss $build_dir/5_route_bus_max.spef
+read_spef -corner ff $build_dir/5_route_bus_min.spef
+
+write_timing_summary $build_dir/reports/eco_timing_before.rpt
+set classes [open $build_dir/reports/eco_hold_before.rpt w]
+puts $classes [hold_classes ff 10]\n[hold_classes ss 10]
+close $classes
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap} > $build_dir/reports/eco_hold_paths_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Sign-off read hold at FF about 5 ps below the margin that the routing
+# stage repaired to on its estimates, all of it on scan inputs. Here the
+# margin is taken on extraction, 3 ps above the 10 ps that the block keeps
+# for flat timing at the chip, to cover the difference between this
+# extraction and sign-off's.
+set hold_margin  13
+set setup_margin 5
+
+# Pins, places and cell types of every net before the repair, so that only
+# the nets that it touches lose their wires.
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set shapes [$net getName] [lsort $terms]
+    }
+    return $shapes
+}
+
+remove_fillers
+set before [net_shapes]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed_cells $inst
+    }
+}
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+foreach inst $fixed_cells { $inst setPlacementStatus PLACED }
+
+set after [net_shapes]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr touched
+}
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets rerouted"
+
+# ----------------------------------------------------------------------------
+# Detailed route and fillers
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+if {$violations} { error "eco: $violations routing violations, see $build_dir/reports/eco_drc.rpt" }
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage 5_eco
+write_def $build_dir/5_eco.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+read_spef -corner ss $build_dir/5_eco.spef
+read_spef -corner ff $build_dir/5_eco.spef
+write_timing_summary $build_dir/reports/eco_timing_after.rpt
+set classes [open $build_dir/reports/eco_hold_after.rpt w]
+puts $classes [hold_classes ff 10]\n[hold_classes ss 10]
+close $classes
+report_design_area
