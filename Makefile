@@ -137,4 +137,5 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/documents.mk
 include tools/checks.mk
