@@ -11,7 +11,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: pin-table floorplan-figure documents
+.PHONY: pin-table floorplan-figure report-clock-trees-ff report-boundary documents
 
 documents: pin-table floorplan-figure
 
@@ -28,3 +28,21 @@ pin-table: $(BUILD)/finish.done
 floorplan-figure: $(BUILD)/finish.done
 	$(PYTHON_EXE) scripts/floorplan_figure.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --settings flow/settings.tcl --out doc/floorplan.png
+
+# ----------------------------------------------------------------------------
+# Clock trees at FF and slack at the ports
+# ----------------------------------------------------------------------------
+report-clock-trees-ff: $(BUILD)/finish.done
+	@CLOCK_CORNER=ff DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
+	  $(FLOW_ENV) $(PNR_RUN) scripts/report_clock_trees.tcl 2>&1 | tee $(BUILD)/reports/clock_trees_ff.rpt | grep -v '^\[\|^read\|^wrote'; \
+	  exit $${PIPESTATUS[0]}
+
+# Each corner in a session of its own, with the parasitics of its view.
+report-boundary: $(BUILD)/bus_spef.done
+	@status=0; \
+	for corner in ss ff; do \
+	  side=$$( [ $$corner = ss ] && echo max || echo min ); \
+	  BOUNDARY_CORNER=$$corner DESIGN_SPEF=$(BUILD)/6_final_bus_$$side.spef \
+	    $(FLOW_ENV) $(PNR_RUN) scripts/report_boundary.tcl > $(BUILD)/reports/boundary_$$corner.rpt 2>&1 || status=1; \
+	  grep -v '^\[\|^read\|^wrote' $(BUILD)/reports/boundary_$$corner.rpt; echo; \
+	done; exit $$status

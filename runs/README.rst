@@ -73,4 +73,10 @@ bus coupling timing                 run 5's layout                            se
 ``spef_bus_coupling.py``            the SPEF of a layout without bus wires    ``no net matches chip_bus_*``, exit 1
 ``bus_coupling_timing.tcl``         ``BUS_FACTOR=20``                         ``NEGATIVE slack with bus coupling in 2 of
                                                                               2 checks, func at SS``, exit 1
+``report_clock_trees.tcl`` at FF    the placed database, ``CLOCK_CORNER=ff``  ``FAIL: the trees' mean insertion differs
+                                                                              by 1962.2 ps, over 40 ps``, exit 1
+``report_boundary.tcl``             the ``func`` SDC with the AXI inputs'     ``FAIL: axi inputs hold slack -65.3 ps``
+                                    minimum delay at -100 ps                  (SS) and ``-87.9 ps`` (FF), exit 1
+``pin_table.py``                    final DEF with ``trk_data[0]`` moved      ``pin trk_data[0] does not lie on exactly
+                                    5 um inside the die                       one die edge``, exit 1
 ==================================  ========================================  =============================================

@@ -1,6 +1,6 @@
 # ============================================================================
 # report_clock_trees.tcl
-# Clock tree skew, insertion and balance at SS
+# Clock tree skew, insertion and balance at SS or FF
 # ============================================================================
 
 source [file dirname [info script]]/../flow/common.tcl
@@ -11,7 +11,14 @@ set tree_gap_limit 40.0
 # its parasitics. Without a SPEF, wires are estimated from the placement.
 set design_db [expr {[info exists ::env(DESIGN_DB)] ? $::env(DESIGN_DB) : "$build_dir/6_final.odb"}]
 
-foreach lib $slow_libs { read_liberty $lib }
+# CLOCK_CORNER picks the cell corner, ss by default. The register file has
+# a typical view only, which serves both.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "ss"}]
+if {$corner ni {ss ff}} { error "CLOCK_CORNER must be ss or ff, not $corner" }
+set libs $slow_libs
+if {$corner eq "ff"} { set libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }] }
+
+foreach lib $libs { read_liberty $lib }
 read_db $design_db
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -56,6 +63,7 @@ proc mean {values} {
 set failures {}
 set means {}
 
+puts "corner: $corner"
 puts [format "%-8s %9s %11s %11s %11s %11s" clock registers "min ps" "mean ps" "max ps" "skew ps"]
 foreach clock {clk ctl_clk} {
     set latencies [lmap pin [register_clock_pins $clock] { clock_arrival $pin $clock }]
