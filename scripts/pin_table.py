@@ -279,11 +279,12 @@ def main():
                 "centres in die coordinates, in um.")
     text.append("")
     text += table(("Net", "Layer", "Kind", "Direction", "Width", "Pitch", "Count", "First", "Extent"), supply_rows)
-    text.append("")
+    text += ["", ".. supplies-end", "", ".. reserved-tracks-start", ""]
     text.append(f"Every {ORDINALS.get(every, f'{every}th')} {reserved_layer} track is reserved, "
-                f"{len(reserved)} of {count} tracks at a pitch of {um(step * every, units)} um, the first at "
+                f"{len(reserved)} of {count} tracks of {um(step, units)} um pitch, so the reserved ones lie "
+                f"{um(step * every, units)} um apart, the first at "
                 f"x = {um(reserved[0], units)} um and the last at x = {um(reserved[-1], units)} um.")
-    text += ["", ".. supplies-end", "", ".. pin-list-start", ""]
+    text += ["", ".. reserved-tracks-end", "", ".. pin-list-start", ""]
     text.append(f"The {len(rows)} signal pins are listed below by edge, each edge from its south or west end.")
     text.append("")
     text += table(("Pin", "Direction", "Edge", "Layer", "Position", "Shape (um)"),
