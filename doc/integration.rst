@@ -1,0 +1,422 @@
+======================================================
+KLODZKO-DVF displaced-vertex finder: integration notes
+======================================================
+
+.. sectnum::
+
+Block overview
+==============
+
+The block ``dvf`` finds displaced vertices for one azimuthal sector of a
+Level-1 track trigger and is delivered to the chip as one flat ASAP7 hard
+macro. Its core runs at 1.12 GHz on ``clk``, its AXI4-Lite slave on
+``ctl_clk``, which is ``clk`` divided by two, and it contains eight
+``fakeregfile_128x64`` register files. Tracks enter on the west edge,
+vertex lists leave on the east edge, and the AXI4-Lite slave sits on the
+south edge.
+
+What the block does at its ports and registers is specified in
+*KLODZKO-DVF displaced-vertex finder: interface*, called the interface
+specification below, and how it is built in *KLODZKO-DVF displaced-vertex
+finder: design plan*, called the plan. This document gives what the chip
+needs in order to place, power, clock, route over and test the block.
+
+Every figure names the run that gave it, as listed below. The layout
+figures come from a build made before release. The release layout will be
+built with further flow steps (an ECO stage and tie cells), and every
+table that carries a layout figure is then refreshed from it. The pin,
+supply and M7 tables are generated from the final DEF by ``make
+pin-table``, and the floorplan figure by ``make floorplan-figure``.
+
+==========  ==================================================================
+Source      Run
+==========  ==================================================================
+layout      ``make backend`` at commit ``e605f73``, and the report targets
+            named in each table, run on that build folder
+run 6       ``make signoff`` at commit ``42d4b57``, run 6 of the *Runs
+            table*, whose figures are recorded in ``runs/signoff.csv``
+plan        the plan, by section
+==========  ==================================================================
+
+Outline and views
+=================
+
+Outline
+-------
+
+The outline is frozen with the RTL (plan, section 11). Its figures are
+given below.
+
+=========================  =========================================  ========
+Item                       Value                                      Source
+=========================  =========================================  ========
+die                        155.52 x 103.68 um, 16,124.3 um2           layout
+origin                     (0, 0) at the south-west corner of the     layout
+                           die, which is also the abstract's origin
+core                       149.04 x 99.36 um from (3.24, 2.16)        plan
+register files             8 x 8.36 x 33.6 um, x = 47.088, 69.488,    layout
+                           77.848 and 100.248 um, y = 2.16 (south)
+                           and 67.92 um (north)
+=========================  =========================================  ========
+
+Floorplan
+---------
+
+The figure below shows where each RTL unit was placed. Every cell is drawn
+in the colour of the unit in its instance name. Synthesis leaves most
+logic cells unnamed, and these take the unit of the cells that they drive.
+The register files are labelled bank.copy, and each pin is drawn as a tick
+outside the die in the colour of its group. The legend gives the number of
+cells of each unit.
+
+.. figure:: floorplan.png
+   :width: 100%
+
+   Floorplan of the layout at ``e605f73`` (``make floorplan-figure``).
+
+The lanes fill the west half, with the track ingress at the north-west,
+the radius table in the south-west quarter among the lanes' constant
+selects, and the AXI slave along the south edge beside its pins. The bank
+pairs stand in the middle, flush with the north and south core edges,
+each with its update pipeline in the channel between its two macros. The
+arbiter, the counters and the event controller lie in the band between
+the eastern bank pairs, and the scanner, the ranker and the egress take
+the east third.
+
+Hand-off views
+--------------
+
+The views listed below are written by ``make backend``. Each row names
+the target that builds the file in the build folder (``build/dvf/``).
+
+=========  ==========================  ================  =================================================
+View       File                        Target            Content
+=========  ==========================  ================  =================================================
+GDS        ``6_final.gds``             ``make gds``      layout merged with the cells' GDS, with the
+                                                         register files as empty cells, because the kit
+                                                         has no layout for them
+LEF        ``dvf.lef``                 ``make finish``   abstract with the pins and every layer in use
+                                                         obstructed, M7 open on the reserved tracks only
+                                                         (section 6)
+Liberty    ``dvf_ss.lib``              ``make views``    SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_ff.lib``              ``make views``    FF, 0.77 V, 0 C, ``func`` mode
+netlist    ``6_final.v``               ``make finish``   routed netlist with scan chains
+SPEF       ``6_final.spef``            ``make finish``   extraction of the block alone
+SDC        ``6_final.sdc``             ``make finish``   ``func`` mode, with the port budgets resolved
+                                                         against this layout's clock tree
+SDC        ``constraints/*.sdc``       committed         ``func`` and ``shift`` modes as written
+=========  ==========================  ================  =================================================
+
+The LEF and the two Liberty views will be committed as
+``views/dvf.lef``, ``views/dvf_ss.lib`` and ``views/dvf_ff.lib``, each
+beginning with a line saying that it is generated and by which target.
+The GDS, netlist and SPEF stay build products.
+
+The Liberty views model the block with the chip's buses on the reserved
+M7 tracks. ``make bus-spef`` adds a minimum-width wire on every reserved
+track for the full die height, extracts the block with them, and writes
+two copies of the parasitics. The max copy grounds each coupling to a bus
+wire at twice its value, for a bus switching against the block's wire,
+and the min copy drops it, for a bus switching with it. The SS view is
+written from the max copy and the FF view from the min copy, each in its
+own session with the ``func`` SDC less its ``set_driving_cell`` lines.
+The figures of that extraction are given below.
+
+==========================================  ===============  ==========================
+Figure                                      Value            Source
+==========================================  ===============  ==========================
+bus wires                                   810              layout, ``make bus-spef``
+couplings to block nets                     30,274           layout, ``make bus-spef``
+block nets coupled                          1,091            layout, ``make bus-spef``
+coupling in all                             1,904.4 fF       layout, ``make bus-spef``
+==========================================  ===============  ==========================
+
+Two kinds of figure are estimates. The register files have a typical
+Liberty only, which serves both corners with a 10% derate, so every
+timing figure into or out of them, in the block and in its views, is an
+estimate. Their power is the specified 2.5 mW each, 20 mW for the eight,
+and not the kit's placeholder tables, so all power and drop figures are
+estimates.
+
+Pins
+====
+
+Pin groups
+----------
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north
+and south edges.
+
+.. include:: pins.rst
+   :start-after: .. pin-groups-start
+   :end-before: .. pin-groups-end
+
+The table comes from the layout (``make pin-table``), and every pin is
+listed in section 11. The scan pins are spread along the north edge in
+several spans, and ``scan_mode``, ``scan_en`` and the ``scan_out`` pins lie
+above the north bank pairs, where the plan placed the scan pins clear of
+them (plan, section 7.2).
+
+Port budgets
+------------
+
+Every input is captured in a register beside its pin and every output
+comes from one. The SDC of each mode gives each interface the time outside
+the block listed below, counted from the mean clock arrival at the block's
+registers (plan, section 6.1). Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+
+=============================  ===========  ===========  =================
+Ports                          Clock        Outside      Mode
+=============================  ===========  ===========  =================
+``trk_*``                      ``clk``      400 ps       ``func``
+``vtx_*``                      ``clk``      490 ps       ``func``
+``axi_*``                      ``ctl_clk``  700 ps       ``func``
+``scan_in``, ``scan_out``      ``clk``      446 ps       ``func``
+``scan_in``, ``scan_out``      ``clk``      2,000 ps     ``shift``
+=============================  ===========  ===========  =================
+
+The slack left at each group is given in section 5.3.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
+straps of its mesh, which the chip's grid joins. The M8 straps below them
+are given as well, so that the chip's M8 and M9 straps can continue the
+block's on the same pitch and offsets.
+
+.. include:: pins.rst
+   :start-after: .. supplies-start
+   :end-before: .. supplies-end
+
+These figures come from the layout (``make pin-table``). The settings
+behind them are a width and a spacing of 1.6 um and a pitch of 10.8 um on
+M8 and M9 (``flow/settings.tcl``).
+
+Power and drop
+--------------
+
+The block's power at the sustained workload of the testbench and its
+worst static drop are given below. Drop in the block and in the chip's
+grid add up against the 3% rail limit.
+
+==========================================  ======================  =======
+Figure                                      Value                   Source
+==========================================  ======================  =======
+power at the workload                       34.2 mW                 run 6
+of which the eight register files           20.0 mW (specified)     run 6
+worst static drop in the block              1.58% (11.0 mV)         run 6
+share of the 3% limit used by the block     53%                     from run 6
+left for the chip's grid                    1.42% of the rail       from run 6
+==========================================  ======================  =======
+
+Clocks
+======
+
+Requirements
+------------
+
+The chip's clock generator delivers ``ctl_clk`` as ``clk`` divided by two
+on its own pin, rising on every second rising edge of ``clk``. Each rising
+edge of ``ctl_clk`` must reach its pin within 40 ps of the coinciding
+``clk`` edge. The constraints carry that offset on every path between the
+two clocks (plan, section 2). In the ``shift`` mode both clocks run at
+5 ns (200 MHz).
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the insertion delays below are part of every port path.
+The Liberty views contain them.
+
+Clock trees
+-----------
+
+The insertion delays of the two trees are given below. Each is the mean
+of early and late arrival at the register clock pins, with derates, in
+ps. The register files and clock gates are not counted.
+
+======  ===========  =========  =====  =====  =====  =====  ===================================
+Corner  Clock        Registers  Min    Mean   Max    Skew   Source
+======  ===========  =========  =====  =====  =====  =====  ===================================
+SS      ``clk``      5,915      246.5  262.6  281.8  35.3   layout, ``make report-clock-trees``
+SS      ``ctl_clk``  1,755      271.9  277.4  283.2  11.3   layout, ``make report-clock-trees``
+FF      ``clk``      5,915      149.1  157.0  166.1  16.9   layout, ``make report-clock-trees-ff``
+FF      ``ctl_clk``  1,755      157.2  161.9  165.5  8.3    layout, ``make report-clock-trees-ff``
+======  ===========  =========  =====  =====  =====  =====  ===================================
+
+The mean of ``ctl_clk`` is 14.9 ps later than that of ``clk`` at SS and
+4.9 ps later at FF, within the 40 ps offset. The register files' clock
+pins are tapped ahead of their bank's registers, by 48.6 to 56.6 ps at SS
+and 24.2 to 29.8 ps at FF (same reports).
+
+Slack at the boundary
+---------------------
+
+The slack of every port group and of the paths between the clocks is
+given below in ps, from ``make report-boundary`` on the layout. Setup is
+taken at SS with the max bus copy and hold at FF with the min copy, as in
+the Liberty views. The hold uncertainty between the clocks already includes
+the 40 ps offset, so the hold slack of those paths is what is left for
+any further offset at the chip.
+
+==============================  ===========  =========
+Paths                           Setup, SS    Hold, FF
+==============================  ===========  =========
+``trk_*`` inputs                110.6        20.7
+``trk_ready``                   232.1        65.3
+``vtx_*`` outputs               163.4        35.0
+``vtx_ready``                   41.0         20.1
+``axi_*`` inputs                654.3        12.1
+``axi_*`` outputs               870.6        28.5
+``scan_in``                     74.1         5.4
+``scan_out``                    91.0         21.2
+``clk`` to ``ctl_clk``          74.1         12.3
+``ctl_clk`` to ``clk``          55.4         17.9
+all paths                       4.7          5.4
+==============================  ===========  =========
+
+Sign-off of the block alone, without the buses, gave setup +19.7 ps at SS
+and hold +5.2 ps at FF (run 6). The smallest hold margins lie on the
+``scan_in`` pins, which the ``func`` mode times at speed, and on the AXI
+inputs.
+
+M7 reservation
+==============
+
+Every third M7 track over the whole block is kept for the chip's
+inter-sector buses, and the chip may route M7 over the block on those
+tracks only. M7 runs north to south with a 0.064 um track pitch.
+
+.. include:: pins.rst
+   :start-after: .. reserved-tracks-start
+   :end-before: .. reserved-tracks-end
+
+The reserved tracks are counted from the die's west edge (layout, ``make
+pin-table``). The abstract leaves each of them open for one wire of
+minimum width (0.032 um) at minimum spacing, and obstructs the rest of M7.
+The block itself has no wire or via on them, and the abstract opens
+exactly these 810 tracks (layout, ``make check-m7``).
+
+The block was timed with one minimum-width wire on every reserved track
+for the full die height, switching at any time. Extraction gives about
+0.14 fF per um of coupling between a block wire on M7 and the bus wire
+beside it (*Sign-off after the second review*, section 1). Setup is
+timed with each coupling counted twice, for a bus that switches against
+the block's wire, and hold without it, for one that switches with it. The
+chip keeps within that bound as long as it puts nothing wider than a
+minimum-width wire on a reserved track and nothing on M7 elsewhere over
+the block. Clock nets inside the block are routed on M4 to M6 only, so no
+bus couples into a clock.
+
+Resets, bring-up and reprogramming
+==================================
+
+Resets, bring-up and reprogramming are specified in the interface
+specification, in the sections listed below.
+
+=============================================================  =============
+Topic                                                          Section
+=============================================================  =============
+reset pins, synchronizers, reset width with both clocks        2
+running, and what each reset clears
+restart flag of the first list after a core reset              5.1
+registers, and the order in which software reprograms the      6.2
+block between events (``CTRL.enable``, ``STATUS.idle``)
+resets and register writes during traffic                      7
+=============================================================  =============
+
+Scan
+====
+
+Every register except the reset synchronizers is on one of 16 scan
+chains. The figures of the chains are given below.
+
+==================================  =====================================  ======
+Item                                Value                                  Source
+==================================  =====================================  ======
+chains                              16, ``scan_in[i]`` to ``scan_out[i]``  layout
+scan flops                          7,661                                  layout
+chain length                        478 to 479 flops                       layout
+lockup latches                      1, in chain 15, where it passes        layout
+                                    from ``ctl_clk`` to ``clk`` registers
+shift enable, test mode             ``scan_en``, ``scan_mode``              SDC
+shift mode                          both clocks at 5 ns (200 MHz),         SDC
+                                    ``scan_en`` and ``scan_mode`` at 1
+functional mode                     ``scan_en`` and ``scan_mode`` at 0     SDC
+==================================  =====================================  ======
+
+The chain figures come from the stitch list ``scan_chains.txt`` in the
+build folder, which gives the order of every chain. Each scan flop passes
+the complement of its state to the next, so a chain of odd length
+delivers at ``scan_out`` the complement of what entered at ``scan_in``.
+The list gives the parity of each chain. With ``scan_mode`` at 1 the
+reset synchronizers are bypassed, so the reset pins act directly on their
+domains. The ``shift`` mode times the chains and the ``scan_en`` tree at
+5 ns. The ``func`` mode also times the chains at 1.12 GHz.
+
+Timing exceptions
+=================
+
+The exceptions of each mode's SDC are listed below with what they cover
+and why.
+
+=========  ============================================  ===========================================
+Mode       Exception                                     Reason
+=========  ============================================  ===========================================
+``func``   ``scan_en`` and ``scan_mode`` held at 0       scan is off in functional operation
+``func``   ``set_max_delay 400`` from ``rst_n`` and      the resets are asynchronous into their
+           ``ctl_rst_n`` to the synchronizers' first     two-stage synchronizers, so only the wire
+           stages, without clock latency                 to the first stage is bounded
+``func``   no hold check from ``rst_n`` and              as above
+           ``ctl_rst_n``
+``shift``  ``scan_en`` and ``scan_mode`` held at 1       shift with the synchronizers bypassed
+``shift``  ``set_max_delay 2500`` from the resets and    the tester holds these inputs still and
+           the functional inputs, without clock          ignores these outputs while it shifts, so
+           latency, and no hold check                    they keep a bound of half the shift period
+``shift``  ``set_max_delay 2500`` to the functional      as above
+           outputs, without clock latency, and no hold
+           check
+=========  ============================================  ===========================================
+
+Sign-off counted 10 exceptions, which cover 5,776 of the 33,760 timed
+endpoints (run 6).
+
+Known limits and open weaknesses
+================================
+
+The block is handed over with the following limits:
+
+- Every figure that involves the register files rests on their
+  typical-only Liberty with a 10% derate, and power and drop on the
+  specified 2.5 mW per macro, so they are estimates.
+- Hold closes with +5.2 ps at FF (run 6), and the paths between the clocks
+  keep 12.3 ps at FF beyond the 40 ps offset (section 5.3).
+- The bus coupling timing is a static bound with its own extraction.
+  Every bus wire is taken to switch against every block wire at the worst
+  time, with no timing windows and no noise check.
+- The hand-off views are rebuilt by ``make backend`` and not yet
+  committed, so sign-off's ``rebuilt`` check has nothing to compare.
+- The Liberty views cover the ``func`` mode only. The ``shift`` mode has
+  its SDC and no view.
+- The committed SDCs read the sign-off command's helper for the port
+  budgets. The ``func`` SDC written by the flow has them resolved, and
+  the ``shift`` mode has no such copy.
+- DRC passes with 19,467 markers of the classes that stock ASAP7 blocks
+  also show, which sign-off counts apart (run 6).
+- The M7 check ignores via orientation.
+- The scan flush covers shifting only, without delays and without
+  capture, and the four-state reset check runs on the RTL.
+- The all-ones write masks of the register files are driven by 525 tie
+  cells placed beside the macros (layout).
+- A spy dump has no spare bit, so the first dump after a core reset
+  carries no restart flag, and calibration software must discard it.
+
+Pin list
+========
+
+.. include:: pins.rst
+   :start-after: .. pin-list-start
+   :end-before: .. pin-list-end

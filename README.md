@@ -17,7 +17,12 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, formats and rules) and [doc/plan.rst](doc/plan.rst) (units,
 clocking, resets, budgets and floorplan). The findings of both design
 reviews and the tests that cover them are in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). What the chip needs to
+place, power, clock and route over the hard macro is in
+[doc/integration.rst](doc/integration.rst), with its pin table
+[doc/pins.rst](doc/pins.rst) and floorplan figure, which `make pin-table`
+and `make floorplan-figure` generate from a finished build
+(`flow/documents.mk`).
 
 ## Targets and results
 
