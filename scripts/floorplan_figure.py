@@ -25,10 +25,10 @@ UNITS = [
     ("radius table",      0x8c564b, r"u_table\."),
     ("AXI and counters",  0x7f7f00, r"u_(axi|counters)\."),
     ("reset synchronizers", 0x000000, r"u_(core|ctl)_rst\w*\."),
-    ("clock and scan buffers", 0x606060,
+    ("clock and scan buffers", 0x9a9a9a,
      r"(clkbuf_|sram_clock|clock_balance|scan_enable_|scan_in_buffer|scan_out_buffer|scan_lockup)"),
 ]
-UNASSIGNED = ("other", 0xc8c8c8)
+UNASSIGNED = ("other", 0xd8d8d8)
 MACRO_COLOR = 0x404040
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 NET_FANOUT_LIMIT = 64
