@@ -30,6 +30,7 @@ UNITS = [
 ]
 UNASSIGNED = ("other", 0xd8d8d8)
 MACRO_COLOR = 0x404040
+MACRO_AREA = 50.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 NET_FANOUT_LIMIT = 64
 ROUNDS = 40
@@ -194,7 +195,7 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = (x, y, x + width, y + height)
-        if width * height > 50 * units_per_um ** 2:
+        if width * height > MACRO_AREA * units_per_um ** 2:
             macros.append((name, box))
         else:
             cells[name] = box
@@ -275,6 +276,7 @@ def main():
         low_x = min(x for x, _ in points) / units_per_um
         low_y = min(y for _, y in points) / units_per_um
         high_y = max(y for _, y in points) / units_per_um
+        # The clock pins sit beside the AXI pins, so their label goes a line lower.
         label = pattern.replace(" ", ", ")
         width = 2.0 * len(label)
         spot = {"west": (die[0] / units_per_um - 3.0 - width, (low_y + high_y) / 2),
