@@ -401,9 +401,10 @@ The block is handed over with the following limits:
   committed, so sign-off's ``rebuilt`` check has nothing to compare.
 - The Liberty views cover the ``func`` mode only. The ``shift`` mode has
   its SDC and no view.
-- The committed SDCs read the sign-off command's helper for the port
-  budgets. The ``func`` SDC written by the flow has them resolved, and
-  the ``shift`` mode has no such copy.
+- The committed SDCs source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for the port budgets. The ``func`` SDC
+  written by the flow has the budgets resolved, and the ``shift`` mode has
+  no such copy.
 - DRC passes with 19,467 markers of the classes that stock ASAP7 blocks
   also show, which sign-off counts apart (run 6).
 - The M7 check ignores via orientation.
