@@ -27,7 +27,7 @@ pin-table: $(BUILD)/finish.done
 # ----------------------------------------------------------------------------
 floorplan-figure: $(BUILD)/finish.done
 	$(PYTHON_EXE) scripts/floorplan_figure.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
-	  --settings flow/settings.tcl --out doc/floorplan.png
+	  --settings flow/settings.tcl --source "layout of commit $(LAYOUT_COMMIT)" --out doc/floorplan.png
 
 # ----------------------------------------------------------------------------
 # Clock trees at FF and slack at the ports
