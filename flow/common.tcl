@@ -76,13 +76,15 @@ proc read_flow_constraints {} {
 
 # Every M7 track of the block lies beside a reserved one, on which the chip
 # runs a bus that can switch against the block's wire. Extraction gives
-# about 0.14 fF/um of coupling to that neighbour, so the estimate charges M7
-# twice that on top of its own capacitance, and repair sees the worst case.
+# about 0.14 fF/um of coupling to that neighbour, so the SS estimate charges
+# M7 twice that on top of its own capacitance, and setup repair sees the
+# worst case. FF keeps the plain value, since a quiet bus is the hold case
+# and the extra load there would hide hold misses on long nets.
 proc charge_bus_coupling {} {
     set channel [open $::rc_file]
     regexp {set_layer_rc -layer M7 -resistance (\S+) -capacitance (\S+)} [read $channel] -> resistance capacitance
     close $channel
-    set_layer_rc -layer M7 -resistance $resistance -capacitance [expr {$capacitance + 2 * 0.14}]
+    set_layer_rc -layer M7 -resistance $resistance -capacitance [expr {$capacitance + 2 * 0.14}] -corner ss
 }
 
 # ----------------------------------------------------------------------------

@@ -119,6 +119,9 @@ check_overflow $congestion_report
 
 estimate_parasitics -global_routing
 write_timing_summary $build_dir/reports/route_timing_repaired.rpt
+set classes [open $build_dir/reports/route_hold_repaired.rpt w]
+puts $classes [hold_classes ff 10]
+close $classes
 report_checks -path_delay max -scenes ss -group_path_count 5 > $build_dir/reports/route_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 > $build_dir/reports/route_hold_ff.rpt
 
