@@ -23,7 +23,7 @@ GDS_RUN = $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --tech $(GD
           $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
           --allow-empty $(GDS_ALLOW_EMPTY) --top dvf --out $(BUILD)/6_final.gds
 
-.PHONY: cts route eco finish bus-spef views gds backend backend-checks layout-image \
+.PHONY: cts route eco finish bus-spef views release-views gds backend backend-checks layout-image \
         check-m7 check-slvt check-bus-timing report-clock-trees report-update-loop
 
 backend: gds views $(BUILD)/fakeregfile_128x64_nopower.lib
@@ -140,6 +140,15 @@ $(BUILD)/views.inputs: $(BUILD)/bus_spef.done FORCE
 
 $(BUILD)/views.done: $(BUILD)/views.inputs
 	$(call step,views,$(FLOW_ENV) VIEW_CORNER=ss $(PNR_RUN) flow/finish.tcl && $(FLOW_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the two timing views are kept under views/ as well, and
+# sign-off compares them with every rebuild.
+release-views: $(BUILD)/finish.done $(BUILD)/views.done
+	mkdir -p views
+	cp $(BUILD)/dvf.lef $(BUILD)/dvf_ss.lib $(BUILD)/dvf_ff.lib views/
 
 # ----------------------------------------------------------------------------
 # GDS

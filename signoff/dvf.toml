@@ -99,3 +99,19 @@ from   = ["ctl_rst_n"]
 to     = ["u_ctl_rst.first_stage"]
 modes  = ["func"]
 reason = "the control reset enters a two-stage synchronizer, for assertion and release alike"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make release-views copies them from the build folder.
+[[rebuilt]]
+committed = "views/dvf.lef"
+built     = "$build/dvf.lef"
+
+[[rebuilt]]
+committed = "views/dvf_ss.lib"
+built     = "$build/dvf_ss.lib"
+
+[[rebuilt]]
+committed = "views/dvf_ff.lib"
+built     = "$build/dvf_ff.lib"
