@@ -230,17 +230,23 @@ module dvf_tb;
         .handshakes  (axi_handshakes)
     );
 
-    // Cycles of the latest write response and read address handshakes
+    // Cycles of the latest write response and read address handshakes, and
+    // of every read address handshake while read_edges_on is set
     longint b_cycle       = 0;
     longint ar_cycle      = 0;
     int     r_handshakes  = 0;
+    logic   read_edges_on = 0;
+    longint read_edges [$];
 
     initial forever begin
         @(posedge ctl_sample);
         if (axi_bvalid && axi_bready)
             b_cycle = cycle + 1;
-        if (axi_arvalid && axi_arready)
+        if (axi_arvalid && axi_arready) begin
             ar_cycle = cycle + 1;
+            if (read_edges_on)
+                read_edges.push_back(cycle + 1);
+        end
         if (axi_rvalid && axi_rready)
             r_handshakes++;
     end
@@ -545,6 +551,50 @@ module dvf_tb;
                 fail($sformatf("%s reads %0d %s", register_name(EVENT_COUNT + 12'(4 * i)), value, when));
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Register polling
+    // ------------------------------------------------------------------------
+    // Two registers are read in turn, each read offered as soon as the slave
+    // can take it, and every value is logged with the cycle of its address
+    // handshake. The slave takes one read every third ctl_clk edge, so
+    // successive samples lie six clk cycles apart.
+    logic poll_on   = 0;
+    logic poll_busy = 0;
+
+    task automatic start_poll(input logic [11:0] first, input logic [11:0] second);
+        axi.read_log.delete();
+        read_edges.delete();
+        read_edges_on = 1;
+        poll_on       = 1;
+        poll_busy     = 1;
+        fork
+            begin
+                logic taken;
+
+                for (int i = 0; poll_on; i++)
+                    axi.post_read(i % 2 == 0 ? first : second, taken);
+                poll_busy = 0;
+            end
+        join_none
+    endtask
+
+    task automatic stop_poll();
+        logic ok;
+
+        poll_on = 0;
+        while (poll_busy)
+            @(posedge ctl_drive);
+        axi.drain(ok);
+        read_edges_on = 0;
+        if (axi.read_log.size() != read_edges.size())
+            fail($sformatf("polling: %0d responses to %0d reads", axi.read_log.size(), read_edges.size()));
+    endtask
+
+    // A read returns its register as it stands at the next ctl_clk edge.
+    function automatic longint sample_cycle(input int index);
+        return read_edges[index] + 2;
+    endfunction
 
     // ========================================================================
     // Track driver
@@ -1316,15 +1366,26 @@ module dvf_tb;
             fail("STALL_COUNT is 0 after the two-bank events");
     endtask
 
+    // EVENT_COUNT and FILL_LAST are polled in turn through the workload. A
+    // FILL_LAST sample between two EVENT_COUNT samples of equal value n is
+    // the fill time of event n - 1, because FILL_LAST changes when an event
+    // ends and no counter trails it by the six cycles between samples.
     task automatic test_workload();
         int          id;
-        logic [31:0] fill_max, fill_last;
-        longint      span, interval;
+        logic [31:0] fill_max, fill_last, count;
+        logic [31:0] fill_of [int];
+        longint      span, interval, total;
+        int          least, most;
 
         load_case("workload", id);
         power_up();
         check_status_zero("after power-up");
-        play(id, 0, case_records[id] - 1);
+        play_prefix(id);
+        start_poll(EVENT_COUNT, FILL_LAST);
+        play_events(id, 0, case_events[id] - 1);
+        wait_quiet();
+        stop_poll();
+        play(id, event_end(id, case_events[id] - 1) + 1, case_records[id] - 1);
         settle();
 
         read_register(FILL_MAX,  fill_max);
@@ -1332,6 +1393,33 @@ module dvf_tb;
         if (fill_max == 0 || fill_last > fill_max)
             fail($sformatf("FILL_LAST %0d and FILL_MAX %0d", fill_last, fill_max));
         $display("FIGURE fill_cycles %0d", fill_max);
+
+        // fill time per event
+        for (int i = 1; i + 1 < read_edges.size(); i += 2) begin
+            count = axi.read_log[i - 1];
+            if (count != 0 && count == axi.read_log[i + 1] && !fill_of.exists(int'(count)))
+                fill_of[int'(count)] = axi.read_log[i];
+        end
+        total = 0;
+        least = -1;
+        most  = 0;
+        foreach (fill_of[n]) begin
+            total += fill_of[n];
+            if (least < 0 || int'(fill_of[n]) < least)
+                least = int'(fill_of[n]);
+            if (int'(fill_of[n]) > most)
+                most = int'(fill_of[n]);
+        end
+        if (fill_of.num() != case_events[id])
+            fail($sformatf("fill time of %0d of %0d events measured", fill_of.num(), case_events[id]));
+        else if (32'(most) != fill_max)
+            fail($sformatf("longest fill of the events %0d, FILL_MAX %0d", most, fill_max));
+        if (fill_of.num() > 0) begin
+            $display("FIGURE fill_cycles_min %0d", least);
+            $display("FIGURE fill_cycles_mean %0.1f", real'(total) / real'(fill_of.num()));
+            $display("FIGURE fill_events %0d", fill_of.num());
+        end
+
         if (lists_done > 1) begin
             span     = last_end_cycle - first_end_cycle;
             interval = (span + (longint'(lists_done) - 1) / 2) / (longint'(lists_done) - 1);
@@ -1339,6 +1427,80 @@ module dvf_tb;
             if (interval > 672)
                 fail($sformatf("one 48-track event every %0d cycles, 672 at most", interval));
         end
+    endtask
+
+    // Straight tracks stay in one phi bin, so an event of straight tracks on
+    // one phi bin votes into the two banks of that phi parity, one for each
+    // ring parity. The longest such event of a case is returned.
+    function automatic int two_bank_event(input int id);
+        logic [79:0] record;
+        int          best = -1;
+        int          best_tracks = 0;
+        int          tracks, phi_bin, first_bin;
+        logic        straight;
+        int          origin = int'($signed(shadow[PHI_BINNING[11:2]][15:0]));
+        int          shift  = int'(shadow[PHI_BINNING[11:2]][19:16]);
+
+        for (int k = 0; k < case_events[id]; k++) begin
+            straight  = 1;
+            tracks    = 0;
+            first_bin = 0;
+            for (int r = event_start(id, k); r < event_end(id, k); r++) begin
+                record = stim[case_stim_base[id] + r];
+                if (record[79:76] != 4'd1 || record[66])
+                    continue;
+                phi_bin = (int'($signed(record[26:15])) - origin) >>> shift;
+                if (tracks == 0)
+                    first_bin = phi_bin;
+                if (record[14:0] != 0 || record[39:27] != 0 || record[65:52] != 0 || phi_bin != first_bin)
+                    straight = 0;
+                tracks++;
+            end
+            if (straight && tracks > best_tracks) begin
+                best        = k;
+                best_tracks = tracks;
+            end
+        end
+        return best;
+    endfunction
+
+    // The two-bank event of the corner case is played on its own and prints
+    // its fill time and whether its list stayed exact. With one vote per
+    // bank and cycle it cannot fill in fewer than half its votes in cycles.
+    task automatic test_corner();
+        int          id, k, errors_before;
+        logic [31:0] votes_before, votes, fill;
+        logic        exact;
+
+        load_case("corner", id);
+        power_up();
+        check_status_zero("after power-up");
+        play_prefix(id);
+        k = two_bank_event(id);
+        if (k < 1) begin
+            fail("corner: no event after the first votes into two banks only");
+            play(id, case_prefix[id], case_records[id] - 1);
+        end else begin
+            play(id, case_prefix[id], event_end(id, k - 1));
+            wait_quiet();
+            read_register(VOTE_COUNT, votes_before);
+            errors_before = errors + axi_errors;
+            play_events(id, k, k);
+            wait_quiet();
+            exact = errors + axi_errors == errors_before;
+            read_register(VOTE_COUNT, votes);
+            read_register(FILL_LAST, fill);
+            votes -= votes_before;
+            note($sformatf("two-bank event %0d: %0d tracks, %0d votes, fill %0d cycles, list exact %b", k,
+                           event_track_count[case_event_base[id] + k], votes, fill, exact));
+            $display("FIGURE two_bank_fill_cycles %0d", fill);
+            $display("FIGURE two_bank_list_exact %0d", exact);
+            if (votes == 0 || 2 * fill < votes)
+                fail($sformatf("two-bank event: fill of %0d cycles for %0d votes", fill, votes));
+            play(id, event_end(id, k) + 1, case_records[id] - 1);
+        end
+        settle();
+        check_stalled();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2441,8 +2603,7 @@ module dvf_tb;
             "corner": begin
                 trk_stall_pct = 10;
                 vtx_stall_pct = 20;
-                run_case("corner");
-                check_stalled();
+                test_corner();
             end
             "axi":    test_axi();
             "resets": test_resets();
