@@ -46,7 +46,7 @@
       "+test=binning",
       "+test=scan",
       "+test=reset_timing,counter_read_reset",
-      "+test=enable_gap,restart"
+      "+test=enable_gap,restart,idle_window"
     ]
   },
   "spec": "doc/interface.rst",

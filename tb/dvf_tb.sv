@@ -2468,6 +2468,106 @@ module dvf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // STATUS.idle after an end-of-event beat
+    // ------------------------------------------------------------------------
+    // STATUS and VOTE_COUNT are polled in turn from shortly before the
+    // end-of-event beat until STATUS has read 1 four times, and each STATUS
+    // sample is judged against the VOTE_COUNT samples on either side of it,
+    // six clk cycles away. A count short of the final one after a STATUS
+    // sample means that a vote was still unwritten when STATUS was sampled,
+    // because a counter trails its writes by less than those six cycles.
+    // STATUS may trail the last write by the copy swap and its own register,
+    // so the STATUS sample between the last short and the first full count
+    // may read either value, and every later one must read 1.
+    task automatic idle_window_round(input int id, input int k);
+        int          e = case_event_base[id] + k;
+        int          closed, ones, window, last_short, first_full, first_idle, count, reads;
+        longint      end_cycle;
+        logic [31:0] final_votes, value;
+
+        wait_quiet();
+        closed = events_closed;
+        play_background(id, k, k);
+        while (open_tracks < event_track_count[e] - 12 && events_closed == closed)
+            @(posedge clk_drive);
+        start_poll(STATUS, VOTE_COUNT);
+        while (events_closed == closed)
+            @(posedge clk_drive);
+        end_cycle = beat_cycle;
+
+        ones = 0;
+        for (int i = 0; ones < 4 && i < 4000; i++) begin
+            @(posedge ctl_drive);
+            ones  = 0;
+            count = axi.read_log.size();
+            for (int j = (count - 1) & ~1; j >= 0 && axi.read_log[j] === 32'h1; j -= 2)
+                ones++;
+        end
+        stop_poll();
+        reads = read_edges.size();
+        wait_play();
+        wait_quiet();
+        read_register(VOTE_COUNT, final_votes);
+
+        // counts, rising to the final one
+        last_short = -1;
+        first_full = -1;
+        for (int i = 1; i < reads; i += 2) begin
+            value = axi.read_log[i];
+            if (value > final_votes || (i > 1 && value < axi.read_log[i - 2]))
+                fail($sformatf("event %0d: VOTE_COUNT %0d at cycle %0d after %0d, final %0d", k, value,
+                               sample_cycle(i), i > 1 ? axi.read_log[i - 2] : 0, final_votes));
+            if (value < final_votes)
+                last_short = i;
+            else if (first_full < 0)
+                first_full = i;
+        end
+        if (last_short < 0 || first_full < 0 || sample_cycle(last_short) <= end_cycle) begin
+            fail($sformatf("event %0d: the polling missed the last vote (end of event at cycle %0d, %0d reads)",
+                           k, end_cycle, reads));
+            return;
+        end
+
+        // STATUS against the counts
+        window     = 0;
+        first_idle = -1;
+        for (int i = 0; i < reads; i += 2) begin
+            value = axi.read_log[i];
+            if (value !== 32'h0 && value !== 32'h1)
+                fail($sformatf("event %0d: STATUS reads %h at cycle %0d", k, value, sample_cycle(i)));
+            else if (i < last_short && value !== 32'h0)
+                fail($sformatf("event %0d: STATUS.idle 1 at cycle %0d, VOTE_COUNT %0d of %0d at cycle %0d (end of event at %0d)",
+                               k, sample_cycle(i), axi.read_log[last_short], final_votes,
+                               sample_cycle(last_short), end_cycle));
+            else if (i > first_full && value !== 32'h1)
+                fail($sformatf("event %0d: STATUS.idle 0 at cycle %0d, VOTE_COUNT final since cycle %0d",
+                               k, sample_cycle(i), sample_cycle(first_full)));
+            if (i < last_short && sample_cycle(i) > end_cycle)
+                window++;
+            if (first_idle < 0 && value === 32'h1)
+                first_idle = i;
+        end
+        if (window == 0)
+            fail($sformatf("event %0d: no STATUS sample between the end of event and the last vote", k));
+        note($sformatf("event %0d: end of event at cycle %0d, %0d STATUS samples at 0 after it, count short at %0d, final at %0d, idle read from %0d",
+                       k, end_cycle, window, sample_cycle(last_short), sample_cycle(first_full),
+                       first_idle < 0 ? 0 : sample_cycle(first_idle)));
+    endtask
+
+    task automatic test_idle_window();
+        int id;
+
+        load_case("workload", id);
+        power_up();
+        check_status_zero("after power-up");
+        play_prefix(id);
+        for (int k = 0; k < 4; k++)
+            idle_window_round(id, k);
+        settle();
+        check_counters(4, tracks_in(id, 0, 3));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Scan test mode
     // ------------------------------------------------------------------------
     // With scan_mode set each reset input acts on its domain directly, so a
@@ -2621,6 +2721,7 @@ module dvf_tb;
             "enable_gap":         test_enable_gap();
             "counter_read_reset": test_counter_read_reset();
             "restart":            test_restart();
+            "idle_window":        test_idle_window();
             default:  fail($sformatf("unknown test %s", name));
         endcase
     endtask
