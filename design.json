@@ -39,7 +39,7 @@
       "+test=workload",
       "+test=spy",
       "+test=r1",
-      "+test=resets",
+      "+test=resets,held_responses",
       "+test=axi",
       "+test=corner",
       "+test=peaks",

@@ -2568,6 +2568,102 @@ module dvf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Responses held over a reset
+    // ------------------------------------------------------------------------
+    // A write and a read response wait with bready and rready low while one
+    // reset falls at the given point of the clk period. A control reset must
+    // withdraw both at the third ctl_clk edge and not before, and a core
+    // reset must leave both standing with their data until they are taken.
+    task automatic held_responses_round(input logic control, input logic on_ctl_edge, input real fraction);
+        logic [11:0] address   = 12'h100 + 12'(4 * (random32() % 32));
+        logic [31:0] data      = random32() | 32'h8000_0001;
+        logic [31:0] threshold = 32'(8'(random32()));
+        string       where;
+        logic        taken, ok, standing;
+        int          waited;
+
+        where = {"core reset ", phase_text(on_ctl_edge, fraction)};
+        if (control)
+            where = {"control reset ", phase_text(on_ctl_edge, fraction)};
+        write_register(address, data, 4'hF);
+        axi_hold = 1;
+        axi.post_write(THRESHOLD, threshold, 4'hF, taken);
+        axi.post_read(address, taken);
+        waited = 0;
+        do begin
+            @(posedge ctl_sample);
+            waited++;
+        end while (!(axi_bvalid && axi_rvalid) && waited < 20);
+        if (!axi_bvalid || !axi_rvalid || axi_rdata !== data) begin
+            fail($sformatf("%s: responses not held before the reset (bvalid %b rvalid %b rdata %h)", where,
+                           axi_bvalid, axi_rvalid, axi_rdata));
+            return;
+        end
+
+        wait_phase(on_ctl_edge, fraction);
+        if (control)
+            ctl_rst_n = 0;
+        else
+            rst_n = 0;
+        for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+            @(posedge ctl_clk);
+            #0.001;
+            standing = !control || edge_number < 3;
+            if (axi_bvalid !== standing || axi_rvalid !== standing)
+                fail($sformatf("%s: bvalid %b rvalid %b after ctl_clk edge %0d, expected %b", where,
+                               axi_bvalid, axi_rvalid, edge_number, standing));
+            else if (standing && (axi_bresp !== 2'b00 || axi_rresp !== 2'b00 || axi_rdata !== data))
+                fail($sformatf("%s: after ctl_clk edge %0d bresp %b rresp %b rdata %h, expected rdata %h", where,
+                               edge_number, axi_bresp, axi_rresp, axi_rdata, data));
+        end
+
+        wait_inside_cycle();
+        if (control)
+            ctl_rst_n = 1;
+        else
+            rst_n = 1;
+        repeat (6) begin
+            @(posedge ctl_clk);
+            #0.001;
+            if (control && (axi_bvalid || axi_rvalid))
+                fail($sformatf("%s: bvalid %b rvalid %b after the release, with nothing owed", where,
+                               axi_bvalid, axi_rvalid));
+            if (!control && (!axi_bvalid || !axi_rvalid || axi_rdata !== data))
+                fail($sformatf("%s: bvalid %b rvalid %b rdata %h after the release, expected both held with %h",
+                               where, axi_bvalid, axi_rvalid, axi_rdata, data));
+        end
+        axi_hold = 0;
+        axi.drain(ok);
+        if (!control) begin
+            if (axi.read_log.size() == 0 || axi.read_log[axi.read_log.size() - 1] !== data)
+                fail($sformatf("%s: held read taken with %h, expected %h", where,
+                               axi.read_log.size() == 0 ? 32'h0 : axi.read_log[axi.read_log.size() - 1], data));
+            shadow_write(THRESHOLD, threshold, 4'hF);
+            core_reset_cut();
+            counter_base = '{default: '0};
+        end
+        if (control)
+            note($sformatf("%s: responses withdrawn at edge 3", where));
+        else
+            note($sformatf("%s: responses held through the reset", where));
+    endtask
+
+    task automatic test_held_responses();
+        logic on_ctl_edge [4] = '{1, 0, 0, 1};
+        real  point       [4];
+
+        point = '{0.1, 0.5, 1.0 - 0.003 / period_ns, 1.0 - 0.003 / period_ns};
+        power_up();
+        check_status_zero("after power-up");
+        for (int i = 0; i < 4; i++) begin
+            held_responses_round(0, on_ctl_edge[i], point[i]);
+            held_responses_round(1, on_ctl_edge[i], point[i]);
+        end
+        check_status_zero("after the core resets");
+        check_shadow_all();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Scan test mode
     // ------------------------------------------------------------------------
     // With scan_mode set each reset input acts on its domain directly, so a
@@ -2722,6 +2818,7 @@ module dvf_tb;
             "counter_read_reset": test_counter_read_reset();
             "restart":            test_restart();
             "idle_window":        test_idle_window();
+            "held_responses":     test_held_responses();
             default:  fail($sformatf("unknown test %s", name));
         endcase
     endtask
