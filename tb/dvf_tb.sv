@@ -2549,7 +2549,7 @@ module dvf_tb;
         end
         if (window == 0)
             fail($sformatf("event %0d: no STATUS sample between the end of event and the last vote", k));
-        note($sformatf("event %0d: end of event at cycle %0d, %0d STATUS samples at 0 after it, count short at %0d, final at %0d, idle read from %0d",
+        note($sformatf("event %0d: end of event at cycle %0d, %0d STATUS samples from there to the last short count at %0d, final count at %0d, idle read from %0d",
                        k, end_cycle, window, sample_cycle(last_short), sample_cycle(first_full),
                        first_idle < 0 ? 0 : sample_cycle(first_idle)));
     endtask
