@@ -79,4 +79,21 @@ bus coupling timing                 run 5's layout                            se
                                     minimum delay at -100 ps                  (SS) and ``-87.9 ps`` (FF), exit 1
 ``pin_table.py``                    final DEF with ``trk_data[0]`` moved      ``pin trk_data[0] does not lie on exactly
                                     5 um inside the die                       one die edge``, exit 1
+bench ``idle_window``, idle early   RTL whose ingress counts a waiting        ``event 0: STATUS.idle 1 at cycle 1070,
+                                    end-of-event beat as idle, without        VOTE_COUNT 1331 of 1334 at cycle 1100``,
+                                    ``votes_idle``                            10 errors, ``BENCH FAIL``
+bench ``idle_window``, idle late    RTL that also waits for the readout to    ``event 0: STATUS.idle 0 at cycle 1118,
+                                    be idle before setting ``STATUS.idle``    VOTE_COUNT final since cycle 1112``,
+                                                                              ``BENCH FAIL``
+bench ``held_responses``            RTL whose core reset also clears          ``core reset 89 ps after a ctl_clk edge:
+                                    ``axi_bvalid`` and ``axi_rvalid``         bvalid 0 rvalid 0 after ctl_clk edge 3,
+                                                                              expected 1``, ``BENCH FAIL``
+bench ``workload``, fill per event  RTL that publishes half the fill time     ``longest fill of the events 246, FILL_MAX
+                                    in ``FILL_LAST``                          492``, ``BENCH FAIL``
+bench ``corner``, two-bank fill     the same RTL                              ``two-bank event: fill of 388 cycles for
+                                                                              1536 votes``, ``BENCH FAIL``
+bench ``corner``, two-bank list     the case's expected list of the           ``event 9 word 0: got ... count 16 ...,
+                                    two-bank event with the first count       expected ... count 17``,
+                                    raised by one                             ``FIGURE two_bank_list_exact 0``,
+                                                                              ``BENCH FAIL``
 ==================================  ========================================  =============================================
