@@ -492,7 +492,9 @@ Run                       Stimulus and check
                           streams
 ``workload``              48-track events back to back, prints ``FIGURE
                           fill_cycles`` (longest fill) and ``FIGURE event_cycles``
-                          (mean interval between copy swaps)
+                          (mean interval between copy swaps), and from
+                          ``FILL_LAST`` polled during the run the least and mean
+                          fill and the number of events measured
 ``spy``                   spy mode, every bin of each event compared with the model
 ``r1``                    votes on one word at distances 1, 2 and 3, same and
                           different bytes, checked bin by bin in spy mode
@@ -503,7 +505,9 @@ Run                       Stimulus and check
 ``axi``                   every register, byte strobes, read and write at one edge,
                           random stalls on the response channels
 ``corner``                saturation, empty events, plateaus and ties, bins at the
-                          plane's edges, points outside the sector
+                          plane's edges, points outside the sector, and the
+                          two-bank event on its own, which prints its fill time
+                          and whether its list stayed exact
 ``peaks``                 dense local maxima in every tile of the plane
 ``binning``               binning origins and shifts, checked bin by bin in spy mode
 ``scan``                  resets with ``scan_mode`` at 1, which bypasses the
@@ -521,14 +525,23 @@ Run                       Stimulus and check
                           constants and an exact list
 ``restart``               ``rst_n`` after track 20 of 48, the rest sent afterwards
                           as one event with the restart flag
+``idle_window``           ``STATUS`` and ``VOTE_COUNT`` read in turn from before the
+                          end-of-event beat of four workload events, idle 0 while a
+                          later count is short and 1 once it is final
+``held_responses``        a write and a read response held with ``axi_bready`` and
+                          ``axi_rready`` low while each reset alone falls at four
+                          points of the ``clk`` period, checked at every
+                          ``ctl_clk`` edge: withdrawn at edge 3 by ``ctl_rst_n``,
+                          kept with their data through ``rst_n``
 ========================  ===========================================================
 
 Every word and response must arrive exactly once. The macro model's
 collision error is active in every run, and so is the check that every
 valid and ready output changes only at an edge of its clock. Sign-off
-allows at most 12 bench entries, so the last four runs share two
-entries (``test=reset_timing,counter_read_reset`` and
-``test=enable_gap,restart``), each run starting from its own power-up.
+allows at most 12 bench entries, so seven runs share three entries
+(``test=resets,held_responses``, ``test=reset_timing,counter_read_reset``
+and ``test=enable_gap,restart,idle_window``), each run starting from its
+own power-up.
 
 Sign-off
 --------

@@ -135,11 +135,11 @@ Weaknesses found and not closed:
 - The register-file model gives no collision error in the first eight
   edges of a run, before the block's reset has reached the banks, and the
   bench judges the ports only from the fourth `ctl_clk` edge of power-up.
-- The reset runs take a control reset's AXI responses as withdrawn at the
-  third edge, so an early clear of `axi_bvalid` or `axi_rvalid` shows only
-  when a random stall happens to hold a response there, and `STATUS.idle`
-  is not checked in the window after an end-of-event beat while votes are
-  still being written.
+- The slave takes one read every third `ctl_clk` edge, so the bench
+  samples `STATUS.idle` every twelve `clk` cycles between the end-of-event
+  beat and the last vote write, with a `VOTE_COUNT` read between each
+  pair. An idle bit that rises less than about 16 cycles before the last
+  write can pass unseen.
 
 ## Building
 
