@@ -64,13 +64,14 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 # ----------------------------------------------------------------------------
 # ECO on the routed layout
 # ----------------------------------------------------------------------------
-# The routed layout is extracted with the chip's buses, as the final one is
-# below, and repaired on those parasitics.
-ROUTE_BUS_SPEF_RUN = $(PYTHON) scripts/spef_bus_coupling.py $(BUILD)/5_route_bus.spef \
-                     --max $(BUILD)/5_route_bus_max.spef --min $(BUILD)/5_route_bus_min.spef \
-                     --nets $(BUILD)/5_route_bus_nets.txt --factor $(BUS_FACTOR)
+# Each round's input is extracted with the chip's buses, as the final layout
+# is below, and repaired on those parasitics. Round 2 repairs what round 1
+# rerouted on estimates.
+bus_copies_run = $(PYTHON) scripts/spef_bus_coupling.py $(BUILD)/$(1)_bus.spef \
+                 --max $(BUILD)/$(1)_bus_max.spef --min $(BUILD)/$(1)_bus_min.spef \
+                 --nets $(BUILD)/$(1)_bus_nets.txt --factor $(BUS_FACTOR)
 
-eco: $(BUILD)/eco.done
+eco: $(BUILD)/eco_2.done
 
 $(BUILD)/route_bus_extract.inputs: $(BUILD)/route.done FORCE
 	$(call inputs,$(BUILD)/5_route.odb $(FLOW_BASE) flow/bus_context.tcl tools/tools.mk,$(PNR_RUN))
@@ -79,24 +80,43 @@ $(BUILD)/route_bus_extract.done: $(BUILD)/route_bus_extract.inputs
 	$(call step,route_bus_extract,$(FLOW_ENV) BUS_SOURCE=5_route $(PNR_RUN) flow/bus_context.tcl)
 
 $(BUILD)/route_bus_spef.inputs: $(BUILD)/route_bus_extract.done FORCE
-	$(call inputs,$(BUILD)/5_route_bus.spef scripts/spef_bus_coupling.py,$(ROUTE_BUS_SPEF_RUN))
+	$(call inputs,$(BUILD)/5_route_bus.spef scripts/spef_bus_coupling.py,$(call bus_copies_run,5_route))
 
 $(BUILD)/route_bus_spef.done: $(BUILD)/route_bus_spef.inputs
-	$(call step,route_bus_spef,$(ROUTE_BUS_SPEF_RUN))
+	$(call step,route_bus_spef,$(call bus_copies_run,5_route))
 
-$(BUILD)/eco.inputs: $(BUILD)/route_bus_spef.done FORCE
+$(BUILD)/eco_1.inputs: $(BUILD)/route_bus_spef.done FORCE
 	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route_bus_max.spef $(BUILD)/5_route_bus_min.spef \
 	  $(SDC_FUNC) $(FLOW_BASE) flow/eco.tcl tools/tools.mk,$(PNR_RUN))
 
-$(BUILD)/eco.done: $(BUILD)/eco.inputs
-	$(call step,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
+$(BUILD)/eco_1.done: $(BUILD)/eco_1.inputs
+	$(call step,eco_1,$(FLOW_ENV) ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl)
+
+$(BUILD)/eco_1_bus_extract.inputs: $(BUILD)/eco_1.done FORCE
+	$(call inputs,$(BUILD)/5_eco_1.odb $(FLOW_BASE) flow/bus_context.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/eco_1_bus_extract.done: $(BUILD)/eco_1_bus_extract.inputs
+	$(call step,eco_1_bus_extract,$(FLOW_ENV) BUS_SOURCE=5_eco_1 $(PNR_RUN) flow/bus_context.tcl)
+
+$(BUILD)/eco_1_bus_spef.inputs: $(BUILD)/eco_1_bus_extract.done FORCE
+	$(call inputs,$(BUILD)/5_eco_1_bus.spef scripts/spef_bus_coupling.py,$(call bus_copies_run,5_eco_1))
+
+$(BUILD)/eco_1_bus_spef.done: $(BUILD)/eco_1_bus_spef.inputs
+	$(call step,eco_1_bus_spef,$(call bus_copies_run,5_eco_1))
+
+$(BUILD)/eco_2.inputs: $(BUILD)/eco_1_bus_spef.done FORCE
+	$(call inputs,$(BUILD)/5_eco_1.odb $(BUILD)/5_eco_1_bus_max.spef $(BUILD)/5_eco_1_bus_min.spef \
+	  $(SDC_FUNC) $(FLOW_BASE) flow/eco.tcl tools/tools.mk,$(PNR_RUN))
+
+$(BUILD)/eco_2.done: $(BUILD)/eco_2.inputs
+	$(call step,eco_2,$(FLOW_ENV) ECO_ROUND=2 $(PNR_RUN) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Final layout files and abstract
 # ----------------------------------------------------------------------------
 finish: $(BUILD)/finish.done
 
-$(BUILD)/finish.inputs: $(BUILD)/eco.done FORCE
+$(BUILD)/finish.inputs: $(BUILD)/eco_2.done FORCE
 	$(call inputs,$(BUILD)/5_eco.odb $(SDC_FUNC) $(FLOW_BASE) flow/finish.tcl tools/tools.mk,$(PNR_RUN))
 
 $(BUILD)/finish.done: $(BUILD)/finish.inputs

@@ -13,7 +13,14 @@ set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 define_corners ss ff
 foreach lib $slow_libs { read_liberty -corner ss $lib }
 foreach lib $fast_libs { read_liberty -corner ff $lib }
-read_db $build_dir/5_route.odb
+# Round 1 repairs the routed layout, and round 2 repairs round 1's result on
+# its own extraction, since the nets that round 1 rerouted were timed on
+# estimates.
+set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [dict get {1 5_route 2 5_eco_1} $round]
+set result [dict get {1 5_eco_1 2 5_eco} $round]
+set prefix $build_dir/reports/eco_$round
+read_db $build_dir/$source.odb
 
 set ::clock_tree_built 1
 read_flow_constraints
@@ -27,29 +34,34 @@ file mkdir $build_dir/reports
 # ----------------------------------------------------------------------------
 # Extracted parasitics with the chip's buses
 # ----------------------------------------------------------------------------
-# Each corner takes the copy that binds there: SS the one with the bus
-# couplings grounded at twice their value, FF the one without them. Both
-# bound the plain extraction, so the repair serves sign-off and the bus
-# coupling check alike.
-read_spef -corner ss $build_dir/5_route_bus_max.spef
-read_spef -corner ff $build_dir/5_route_bus_min.spef
+# Late paths take the copy with the bus couplings grounded at twice their
+# value and early paths the one without them, at both corners, as in the
+# bus coupling check. A hold check then also sees its capture clock slowed
+# by the buses. Both copies bound the plain extraction, so the repair serves
+# sign-off and the bus coupling check alike.
+foreach corner {ss ff} {
+    read_spef -corner $corner -max $build_dir/${source}_bus_max.spef
+    read_spef -corner $corner -min $build_dir/${source}_bus_min.spef
+}
 
-write_timing_summary $build_dir/reports/eco_timing_before.rpt
-set classes [open $build_dir/reports/eco_hold_before.rpt w]
+write_timing_summary ${prefix}_timing_before.rpt
+set classes [open ${prefix}_hold_before.rpt w]
 puts $classes [hold_classes ff 10]\n[hold_classes ss 10]
 close $classes
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap} > $build_dir/reports/eco_hold_paths_before.rpt
+    -fields {slew cap} > ${prefix}_hold_paths_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Sign-off read hold at FF about 5 ps below the margin that the routing
-# stage repaired to on its estimates, all of it on scan inputs. Here the
-# margin is taken on extraction, 3 ps above the 10 ps that the block keeps
+# stage repaired to on its estimates, all of it on scan inputs. Round 1
+# takes the margin on extraction, 3 ps above the 10 ps that the block keeps
 # for flat timing at the chip, to cover the difference between this
-# extraction and sign-off's.
-set hold_margin  13
+# extraction and sign-off's. Most of its repairs land a few hundredths of a
+# ps under that margin once rerouted, so round 2 repairs only what fell
+# below 11 ps.
+set hold_margin  [dict get {1 13 2 11} $round]
 set setup_margin 5
 
 # Pins, places and cell types of every net before the repair, so that only
@@ -95,34 +107,34 @@ dict for {name terms} $after {
     incr touched
 }
 global_route -end_incremental
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets rerouted"
+puts "eco round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets rerouted"
 
 # ----------------------------------------------------------------------------
 # Detailed route and fillers
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+detailed_route -output_drc ${prefix}_drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
 
 set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations"
-if {$violations} { error "eco: $violations routing violations, see $build_dir/reports/eco_drc.rpt" }
+puts "eco round $round: $violations routing violations"
+if {$violations} { error "eco: $violations routing violations, see ${prefix}_drc.rpt" }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
-save_stage 5_eco
-write_def $build_dir/5_eco.def
+save_stage $result
+write_def $build_dir/$result.def
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef -corner ss $build_dir/5_eco.spef
-read_spef -corner ff $build_dir/5_eco.spef
-write_timing_summary $build_dir/reports/eco_timing_after.rpt
-set classes [open $build_dir/reports/eco_hold_after.rpt w]
+write_spef $build_dir/$result.spef
+read_spef -corner ss $build_dir/$result.spef
+read_spef -corner ff $build_dir/$result.spef
+write_timing_summary ${prefix}_timing_after.rpt
+set classes [open ${prefix}_hold_after.rpt w]
 puts $classes [hold_classes ff 10]\n[hold_classes ss 10]
 close $classes
 report_design_area
