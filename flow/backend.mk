@@ -203,10 +203,14 @@ report-clock-trees: $(BUILD)/finish.done
 	  $(FLOW_ENV) $(PNR_RUN) scripts/report_clock_trees.tcl 2>&1 | tee $(BUILD)/reports/clock_trees.rpt | grep -v '^\[\|^read\|^wrote'; \
 	  exit $${PIPESTATUS[0]}
 
+# Setup at SS and hold at FF, one session each.
 report-update-loop: $(BUILD)/finish.done
-	@DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
-	  $(FLOW_ENV) $(PNR_RUN) scripts/report_update_loop.tcl 2>&1 | tee $(BUILD)/reports/update_loop.rpt | grep -v '^\[\|^read\|^wrote'; \
-	  exit $${PIPESTATUS[0]}
+	@mkdir -p $(BUILD)/reports; status=0; for corner in ss ff; do \
+	  REPORT_CORNER=$$corner DESIGN_DB=$(BUILD)/6_final.odb DESIGN_SPEF=$(BUILD)/6_final.spef \
+	    $(FLOW_ENV) $(PNR_RUN) scripts/report_update_loop.tcl 2>&1 | tee $(BUILD)/reports/update_loop_$$corner.rpt \
+	    | grep -v '^\[\|^read\|^wrote'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture

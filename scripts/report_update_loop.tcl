@@ -1,15 +1,23 @@
 # ============================================================================
 # report_update_loop.tcl
-# Update-loop paths of every bank at SS
+# Update-loop paths of every bank at one corner
 # ============================================================================
 
 source [file dirname [info script]]/../flow/common.tcl
 
-# DESIGN_DB names the database, the final one by default, and DESIGN_SPEF
-# its parasitics. Without a SPEF, wires are estimated from the placement.
+# REPORT_CORNER is ss (setup, the default) or ff (hold), one corner a
+# session. DESIGN_DB names the database, the final one by default, and
+# DESIGN_SPEF its parasitics. Without a SPEF, wires are estimated from the
+# placement.
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "ss"}]
+if {$corner ni {ss ff}} { error "REPORT_CORNER must be ss or ff, not $corner" }
+set side  [dict get {ss max ff min} $corner]
+set check [dict get {ss setup ff hold} $corner]
 set design_db [expr {[info exists ::env(DESIGN_DB)] ? $::env(DESIGN_DB) : "$build_dir/6_final.odb"}]
 
-foreach lib $slow_libs { read_liberty $lib }
+set libs $slow_libs
+if {$corner eq "ff"} { set libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }] }
+foreach lib $libs { read_liberty $lib }
 read_db $design_db
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -26,7 +34,6 @@ if {[info exists ::env(DESIGN_SPEF)] && [file exists $::env(DESIGN_SPEF)]} {
 # ----------------------------------------------------------------------------
 # The loop closes in stage B: the word select, byte select, increment and
 # merge into c_word, and the address compares into the word-source flags.
-# Every register and macro of the bank is a possible start, grouped by bus.
 set loop_stems {c_word b_from_c b_from_d b_from_ram}
 
 proc bus_of {name} {
@@ -35,16 +42,29 @@ proc bus_of {name} {
     return $name
 }
 
+proc short {name} {
+    regsub {^g_bank\[[^]]*\]\.u_bank\.} $name {} name
+    return $name
+}
+
+# dict lappend takes a single key, so two-level lists are kept with this.
+proc add_to {table_name key bus item} {
+    upvar 1 $table_name table
+    set items [expr {[dict exists $table $key $bus] ? [dict get $table $key $bus] : {}}]
+    dict set table $key $bus [lappend items $item]
+}
+
 set endpoints {}
-set starts {}
+set loop_registers {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^g_bank\[(\d+)\]\.u_bank\.(\w+)} $name -> bank stem]} continue
+    if {$stem ni $loop_stems || [$inst findITerm D] eq "NULL"} continue
     set cell [get_cells [$inst getName]]
-    if {![get_property $cell is_sequential] && ![get_property $cell is_memory]} continue
-    dict lappend starts $bank [bus_of $name] $cell
-    if {$stem in $loop_stems && [$inst findITerm D] ne "NULL"} {
-        dict lappend endpoints $bank [bus_of $name] [get_pins [$inst getName]/D]
+    add_to endpoints $bank [bus_of $name] [get_pins [$inst getName]/D]
+    dict set loop_registers "cells [get_full_name $cell]" 1
+    foreach pin [get_pins -of_objects $cell] {
+        dict set loop_registers "pins [get_full_name $pin]" 1
     }
 }
 
@@ -53,13 +73,7 @@ if {![dict size $endpoints]} {
     lappend failures "no update-loop registers ([join $loop_stems {, }]) found in any bank"
 }
 
-# ----------------------------------------------------------------------------
-# Paths
-# ----------------------------------------------------------------------------
-# The worst path from each bus of the bank into each loop register bus,
-# and the worst from anywhere, so that every way round the loop shows once
-# and sources outside the bank are not missed.
-set loop_objects [dict create "clocks clk" 1]
+set loop_objects [dict merge [dict create "clocks clk" 1] $loop_registers]
 
 proc note_path {path} {
     foreach point [get_property $path points] {
@@ -73,53 +87,97 @@ proc note_path {path} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Worst path of each pair
+# ----------------------------------------------------------------------------
+# The start points of each loop register bus are all those in its fan-in,
+# grouped by bus, wherever they lie. A pair without a timed path fails,
+# because an exception or a broken arc has taken it out.
+puts "update loop at [string toupper $corner], $check"
+puts ""
 puts [format "%-5s %-20s %-34s %10s  %s" bank register "from" "slack ps" "worst path"]
 set pairs 0
+set worst_pair ""
 dict for {bank targets} $endpoints {
     dict for {target pins} $targets {
-        foreach pin $pins {
-            dict set loop_objects "pins [get_full_name $pin]" 1
-            dict set loop_objects "cells [get_full_name [get_property $pin instance]]" 1
-        }
-        set found {}
-        dict for {source cells} [dict get $starts $bank] {
-            set paths [find_timing_paths -from $cells -to $pins -path_delay max -group_path_count 1]
-            if {[llength $paths]} { dict set found $source [lindex $paths 0] }
-        }
-        foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 50 -endpoint_path_count 5] {
-            set source [bus_of [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}]]
-            if {![dict exists $found $source] || [get_property $path slack] < [get_property [dict get $found $source] slack]} {
-                dict set found $source $path
+        set sources {}
+        foreach start [get_fanin -to $pins -startpoints_only -flat] {
+            set name [get_full_name $start]
+            dict lappend sources [bus_of [regsub {/[^/]+$} $name {}]] $start
+            dict set loop_objects "pins $name" 1
+            if {![get_property $start is_port]} {
+                dict set loop_objects "cells [get_full_name [get_property $start instance]]" 1
             }
         }
-        if {![dict size $found]} {
-            lappend failures "bank $bank: no constrained path ends at $target"
-            continue
-        }
-        foreach source [lsort [dict keys $found]] {
-            set path [dict get $found $source]
+        foreach source [lsort [dict keys $sources]] {
+            set paths [find_timing_paths -from [dict get $sources $source] -to $pins \
+                           -path_delay $side -group_path_count 1]
+            incr pairs
+            if {![llength $paths]} {
+                puts [format "%-5s %-20s %-34s %10s" $bank [short $target] [short $source] none]
+                lappend failures "bank $bank: no timed path from [short $source] into [short $target]"
+                continue
+            }
+            set path [lindex $paths 0]
             set slack [get_property $path slack]
             note_path $path
-            incr pairs
-            regsub {^g_bank\[[^]]*\]\.u_bank\.} $target {} register
-            regsub {^g_bank\[[^]]*\]\.u_bank\.} $source {} from
-            puts [format "%-5s %-20s %-34s %10.1f  %s -> %s" $bank $register $from $slack \
+            if {$worst_pair eq "" || $slack < $worst_pair} { set worst_pair $slack }
+            puts [format "%-5s %-20s %-34s %10.1f  %s -> %s" $bank [short $target] [short $source] $slack \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             if {$slack < 0} {
-                lappend failures [format "bank %s: %s from %s misses by %.1f ps" $bank $register $from [expr {-$slack}]]
+                lappend failures [format "bank %s: %s from %s misses %s by %.1f ps" \
+                    $bank [short $target] [short $source] $check [expr {-$slack}]]
             }
         }
     }
 }
-puts "$pairs source and register pairs in [dict size $endpoints] banks"
+puts [format "%d source and register pairs in %d banks, worst %s ps" $pairs [dict size $endpoints] \
+    [expr {$worst_pair eq "" ? "none" : [format %.1f $worst_pair]}]]
+
+# ----------------------------------------------------------------------------
+# Enumerated paths
+# ----------------------------------------------------------------------------
+# Up to path_limit paths that differ in their pins are taken into each loop
+# register input, and every one is counted and its slack checked.
+set path_limit 50
+
+puts ""
+puts [format "%-5s %-20s %9s %9s %10s %9s" bank register endpoints paths "worst ps" negative]
+set total 0
+set total_negative 0
+dict for {bank targets} $endpoints {
+    dict for {target pins} $targets {
+        set paths [find_timing_paths -to $pins -path_delay $side -unique_paths_to_endpoint \
+                       -endpoint_path_count $path_limit -group_path_count [expr {$path_limit * [llength $pins]}]]
+        set worst ""
+        set negative 0
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { incr negative }
+            note_path $path
+        }
+        incr total [llength $paths]
+        incr total_negative $negative
+        puts [format "%-5s %-20s %9d %9d %10s %9d" $bank [short $target] [llength $pins] [llength $paths] \
+            [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $negative]
+        if {![llength $paths]} {
+            lappend failures "bank $bank: no path enumerated into [short $target]"
+        } elseif {$negative} {
+            lappend failures "bank $bank: $negative of [llength $paths] paths into [short $target] miss $check"
+        }
+    }
+}
+puts "$total paths enumerated into the loop registers, at most $path_limit an input, $total_negative negative"
 
 # ----------------------------------------------------------------------------
 # Exceptions
 # ----------------------------------------------------------------------------
 # The constraints as read are written out with every object named, and
 # each exception is replayed in a separate interpreter. One that names a
-# loop object on each of its sides (from, through, to) covers loop paths.
-set written $build_dir/reports/update_loop_constraints.sdc
+# loop register on any side, or a loop object on each of its sides (from,
+# through, to), covers loop paths.
+set written $build_dir/reports/update_loop_constraints_$corner.sdc
 file mkdir [file dirname $written]
 write_sdc $written
 
@@ -153,9 +211,9 @@ proc objects_in {value} {
     return $found
 }
 
-proc touches_loop {objects} {
+proc touches {objects table} {
     foreach object $objects {
-        if {[dict exists $::loop_objects "[lindex $object 0] [lindex $object 1]"]} { return 1 }
+        if {[dict exists $table "[lindex $object 0] [lindex $object 1]"]} { return 1 }
     }
     return 0
 }
@@ -164,7 +222,7 @@ set covering 0
 foreach exception $exceptions {
     lassign $exception command arguments
     if {$command eq "set_disable_timing"} {
-        set covers [touches_loop [objects_in $arguments]]
+        set covers [touches [objects_in $arguments] $loop_objects]
     } else {
         set sides {}
         for {set index 0} {$index < [llength $arguments]} {incr index} {
@@ -173,8 +231,11 @@ foreach exception $exceptions {
             }
         }
         set covers [expr {[llength $sides] > 0}]
-        foreach side $sides {
-            if {![touches_loop $side]} { set covers 0 }
+        foreach side_objects $sides {
+            if {![touches $side_objects $loop_objects]} { set covers 0 }
+        }
+        foreach side_objects $sides {
+            if {[touches $side_objects $loop_registers]} { set covers 1 }
         }
     }
     if {$covers} {
@@ -187,4 +248,4 @@ puts "[llength $exceptions] exceptions in the constraints, $covering of them on 
 puts ""
 foreach failure $failures { puts "FAIL: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "PASS: every update-loop path meets setup at SS, and no exception covers one"
+puts "PASS: every update-loop path meets $check at [string toupper $corner], and no exception covers one"
