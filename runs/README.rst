@@ -55,8 +55,10 @@ floorplan check                     placed DEF with one macro turned to N     ``
 ``check_m7_reservation.py``         final DEF with one M7 wire moved onto a   ``FAIL: 1 M7 shapes of 1 nets lie on
                                     reserved track; a LEF with M7 blocked     reserved tracks``; ``the abstract blocks
                                     everywhere                                810 reserved tracks``; exit 1
-``report_update_loop.tcl``          a multicycle path added on a stage C      the exception is reported on the loop,
-                                    register                                  exit 1
+``report_update_loop.tcl``          a two-cycle setup exception on            ``set_multicycle_path covers update-loop
+                                    ``c_word[5]`` of bank 2, which the        paths`` at SS and FF, hold at FF -844.6
+                                    report of ``05fc7b1`` passed; a false     ps, exit 1; ``no timed path from
+                                    path from ``b_lane`` of bank 1            b_lane[*] into c_word[*]``, exit 1
 ``report_clock_trees.tcl``          the placed database, before the tree      ``FAIL: the trees' mean insertion differs
                                                                               by 2052.1 ps, over 40 ps``, exit 1
 ``check_slvt_share.py``             run 5's DEF with a limit of 5%            ``FAIL: SLVT share 9.3% is over 5%``,
