@@ -115,3 +115,31 @@ built     = "$build/dvf_ss.lib"
 [[rebuilt]]
 committed = "views/dvf_ff.lib"
 built     = "$build/dvf_ff.lib"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/bank_bypass_removed.patch"
+fails = "bench:run/test=r1"
+
+[[fault]]
+patch = "tests/faults/port_reset_one_stage.patch"
+fails = "bench:run/test=reset_timing,counter_read_reset"
+
+# The script edits the DEF in place and refuses a build folder outside the
+# copy, so this fault and the next need a build path inside the project (a
+# link is copied). The finish stamp is taken as made, as below.
+[[fault]]
+name    = "m7_wire_on_reserved_track"
+build   = "python3 tests/faults/m7_wire_on_reserved_track.py $build/6_final.def"
+command = "make check-m7 BUILD=$build -o $build/finish.done"
+says    = "lie on reserved tracks"
+
+# The stage stamps hash the SDC and the build path, so -o keeps make from
+# rebuilding the tree, routing and finish stages under the patched SDC. The
+# report writes into the build folder, which must therefore lie in the copy.
+[[fault]]
+patch   = "tests/faults/loop_multicycle.patch"
+command = "realpath $build | grep -q ^$PWD/ && make report-update-loop BUILD=$build PLACE_THREADS=4 -o $build/finish.done"
+says    = "set_multicycle_path covers update-loop paths"
