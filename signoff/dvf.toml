@@ -120,12 +120,22 @@ built     = "$build/dvf_ff.lib"
 # Faults
 # ----------------------------------------------------------------------------
 [[fault]]
-patch = "tests/faults/bank_bypass_removed.patch"
-fails = "bench:run/test=r1"
+patch   = "tests/faults/bank_bypass_removed.patch"
+fails   = "bench:run/test=r1"
+
+# The reset fault is caught in seconds by the four-state check, and by the
+# bench only after a build of about five minutes, so the bench's catch is
+# left to the release run.
+[[fault]]
+name    = "port_reset_one_stage_four_state"
+patch   = "tests/faults/port_reset_one_stage.patch"
+command = "make four-state CHECKS_DIR=checks_four_state"
+says    = "reset xcheck: FAIL"
 
 [[fault]]
-patch = "tests/faults/port_reset_one_stage.patch"
-fails = "bench:run/test=reset_timing,counter_read_reset"
+patch   = "tests/faults/port_reset_one_stage.patch"
+fails   = "bench:run/test=reset_timing,counter_read_reset"
+release = true
 
 # The script edits the DEF in place and refuses a build folder outside the
 # copy, so this fault and the next need a build path inside the project (a
