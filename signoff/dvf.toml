@@ -153,3 +153,10 @@ says    = "lie on reserved tracks"
 patch   = "tests/faults/loop_multicycle.patch"
 command = "realpath $build | grep -q ^$PWD/ && make report-update-loop BUILD=$build PLACE_THREADS=4 -o $build/finish.done"
 says    = "set_multicycle_path covers update-loop paths"
+
+# Each bench fault costs a bench build of about five minutes, so this one
+# is left to the release run.
+[[fault]]
+patch   = "tests/faults/status_idle_early.patch"
+fails   = "bench:run/test=enable_gap,restart,idle_window"
+release = true
