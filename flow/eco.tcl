@@ -92,9 +92,21 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# Asked to repair hold, the repair also pads endpoints that meet the margin
+# narrowly, for up to 0.6% of the area a call, so it is called only where
+# an endpoint lies under the margin.
+proc worst_slack {side scene} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack min ff] < $hold_margin || [worst_slack min ss] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
+if {[worst_slack max ss] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 foreach inst $fixed_cells { $inst setPlacementStatus PLACED }
 
