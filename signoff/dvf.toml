@@ -149,8 +149,11 @@ says    = "lie on reserved tracks"
 # The stage stamps hash the SDC and the build path, so -o keeps make from
 # rebuilding the tree, routing and finish stages under the patched SDC. The
 # report writes into the build folder, which must therefore lie in the copy.
+# The build folder passes 3 GB, so the report's inputs are named to be
+# copied.
 [[fault]]
 patch   = "tests/faults/loop_multicycle.patch"
+needs   = ["$build/6_final.odb", "$build/6_final.spef"]
 command = "realpath $build | grep -q ^$PWD/ && make report-update-loop BUILD=$build PLACE_THREADS=4 -o $build/finish.done"
 says    = "set_multicycle_path covers update-loop paths"
 
