@@ -307,6 +307,17 @@ reset takes ``rst_n`` through a second synchronizer on ``ctl_clk``
 only 892.8 - 700 - 65 = 128 ps, because a ``clk`` launch can come half a
 ``ctl_clk`` period before the capturing edge.
 
+Hold margin
+-----------
+
+Flat timing at the chip reads hold inside a block a few picoseconds worse
+than the block alone, so the block keeps 10 ps of hold slack at FF, both
+in sign-off and with the chip's buses on the reserved M7 tracks. The tree
+and routing stages repair to 10 ps on their estimates. The ECO stage on
+the routed layout repairs to 13 ps on its own extraction with the buses,
+because that extraction read about 1 ps more than sign-off's on trial
+builds, and keeps 5 ps of setup at SS.
+
 Update loop
 -----------
 
@@ -424,7 +435,8 @@ Ports                   Edge    Position                                        
 ``vtx_*``               east    beside the egress                                 35
 ``axi_*``               south   below the AXI slave at the south-west             106
 clocks and resets       south   just west of the south bank pairs                 4
-``scan_*``              north   clear of the north bank pairs                     34
+``scan_*``              north   spread along the edge, partly over the north      34
+                                bank pairs
 ======================  ======  ================================================  ====
 
 Routing layers
@@ -571,7 +583,8 @@ SLVT share                      at most 35% of the cells
 M7 reservation                  no routed wire on a reserved track, and the LEF leaves
                                 exactly the reserved tracks open
 bus coupling timing             setup at SS and hold at SS and FF close in both modes
-                                with a switching bus wire on every reserved track
+                                with a switching bus wire on every reserved track, and
+                                hold at FF keeps the 10 ps margin
 floorplan check (CI)            utilization, keep-outs, pin sides, macro orientation,
                                 chains and routing layers
 ==============================  ==========================================================
