@@ -31,13 +31,22 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
                                                        (FF)
 6     42d4b57   sign-off         +19.7 ps    0         +5.2 ps    0         0      7,112       ``second_review.rst``
                                                        (FF)
+7     f44a7fb   sign-off,        +42.9 ps    0         +11.9 ps   0         0      7,268       ``closure.rst``,
+                release                                (FF)                                    ``update_loop.rst``,
+                                                                                               ``fill_time.rst``
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
 after it, in ``42cce39``. Runs 1, 2 and 4 give the synthesized cell area;
-runs 3, 5 and 6 the placed area that sign-off reports. Run 6 was made by
+runs 3, 5, 6 and 7 the placed area that sign-off reports. Run 6 was made by
 ``make signoff`` as one command, and with the chip's M7 buses beside the
-block its setup at SS is +4.7 ps in the project's bus coupling check. Run 1 gives the
+block its setup at SS is +4.7 ps in the project's bus coupling check.
+Run 7 is release 1.0: ``make signoff`` as one command on an empty build
+folder in a clean checkout of ``f44a7fb``, which gave SIGNOFF PASS and
+wrote ``runs/signoff.csv``, then ``signoff run signoff/dvf.toml
+--release`` on the same build in a clean checkout of ``c0d2b3e``, which
+adds only that record. With the buses its setup at SS is +23.0 ps and its
+hold at FF +12.9 ps in the bus coupling check. Run 1 gives the
 synthesized area of three and five lanes.
 
 Checks seen to fail
@@ -72,6 +81,9 @@ four-state check, synchronized      the RTL of ``8255db3``, whose outputs     ``
 reset                               fall at the reset's assertion             assertion, between clock edges, exit 1
 bus coupling timing                 run 5's layout                            setup at SS -39.5 ps in ``func`` with the
                                                                               buses, exit 1
+placement's constant-net check      the flow with a tie cell for each pin     ``place: 4 buffers sit on constant nets``,
+                                    but the port buffers of ``axi_bresp``     exit 1
+                                    and ``axi_rresp`` left in
 ``spef_bus_coupling.py``            the SPEF of a layout without bus wires    ``no net matches chip_bus_*``, exit 1
 ``bus_coupling_timing.tcl``         ``BUS_FACTOR=20``                         ``NEGATIVE slack with bus coupling in 2 of
                                                                               2 checks, func at SS``, exit 1
@@ -99,3 +111,8 @@ bench ``corner``, two-bank list     the case's expected list of the           ``
                                     raised by one                             ``FIGURE two_bank_list_exact 0``,
                                                                               ``BENCH FAIL``
 ==================================  ========================================  =============================================
+
+The ECO stage stops on a routing violation after its detailed route. That
+guard was not seen to fail: the router left no violation in any trial,
+including one limited to a single iteration. Sign-off's ``routing`` check
+judges the same layout.
