@@ -14,20 +14,19 @@ word select, and every path into ``c_word`` and into the word-source flags
 with no timing exception. The budget of the loop is derived in the design
 plan, section Update loop.
 
-This record gives the loop timing of the finished layout of commit
-``e605f73``, build folder ``/var/cache/dvf/faults/build``, whose stage
-stamps match that commit, with the report of commit ``3ecbb92``.
+This record gives the loop timing of the release layout, run 7 of the
+runs table: ``make signoff`` as one command on an empty build folder at
+commit ``f44a7fb``, which runs the report among the project's own checks
+after the sign-off run.
 
 Method
 ======
 
 The report is run with::
 
-    make report-update-loop BUILD=/var/cache/dvf/faults/build PLACE_THREADS=4 \
-        -o /var/cache/dvf/faults/build/finish.done
+    make report-update-loop
 
-The ``-o`` keeps make from redoing the layout stages, whose stamps hold
-the path of the folder in which they were built. The target runs
+which ``make signoff`` calls through ``make backend-checks``. The target runs
 ``scripts/report_update_loop.tcl`` twice, each in a session of its own
 with one set of Liberty: SS for setup and FF for hold. Both sessions read
 the final database, the functional SDC and the SPEF of the final
@@ -55,16 +54,16 @@ exceptions               the constraints as read are written out, and every fals
 Results
 =======
 
-Both corners pass, in 10.8 s for the two sessions::
+Both corners pass::
 
     update loop at SS, setup
-    92 source and register pairs in 4 banks, worst 130.2 ps
+    92 source and register pairs in 4 banks, worst 132.3 ps
     13592 paths enumerated into the loop registers, at most 50 an input, 0 negative
     2 exceptions in the constraints, 0 of them on the loop
     PASS: every update-loop path meets setup at SS, and no exception covers one
 
     update loop at FF, hold
-    92 source and register pairs in 4 banks, worst 28.2 ps
+    92 source and register pairs in 4 banks, worst 29.8 ps
     13592 paths enumerated into the loop registers, at most 50 an input, 0 negative
     2 exceptions in the constraints, 0 of them on the loop
     PASS: every update-loop path meets hold at FF, and no exception covers one
@@ -82,33 +81,35 @@ sources are the bank's own registers, the two SRAM copies of the bank
 ==============  ==============  ======  ======  ======  ======  =====  =====  =====  =====
 Register        From            SS 0    SS 1    SS 2    SS 3    FF 0   FF 1   FF 2   FF 3
 ==============  ==============  ======  ======  ======  ======  =====  =====  =====  =====
-``b_from_c``    ``a_addr``      542.1   538.4   493.5   528.2   40.6   39.2   53.2   36.6
-``b_from_c``    ``b_addr``      580.1   610.4   582.9   610.6   39.1   36.9   44.4   35.7
-``b_from_c``    ``b_valid``     609.6   577.7   576.0   599.9   56.2   85.7   77.0   65.4
-``b_from_d``    ``a_addr``      525.3   531.5   449.3   487.5   50.0   49.3   60.3   47.1
-``b_from_d``    ``a_valid``     559.6   593.0   535.2   570.3   69.8   67.1   63.7   50.7
-``b_from_d``    ``b_addr``      571.9   603.5   538.7   603.2   54.0   51.5   73.8   50.5
-``b_from_d``    ``b_valid``     601.4   570.8   531.8   592.5   71.1   95.4   105.1  76.0
-``b_from_d``    ``c_addr``      534.1   553.0   524.4   546.1   48.7   51.5   54.9   49.0
-``b_from_d``    ``c_valid``     550.4   591.3   532.2   615.5   72.1   66.9   79.7   43.9
-``b_from_ram``  ``a_addr``      511.0   505.9   429.4   485.3   64.1   65.1   70.8   61.7
-``b_from_ram``  ``a_valid``     557.5   588.4   548.6   568.1   87.9   84.4   79.6   68.3
-``b_from_ram``  ``b_addr``      548.6   576.8   518.3   577.0   66.6   64.1   80.3   60.9
-``b_from_ram``  ``b_valid``     582.8   542.1   514.2   569.4   80.8   104.1  107.3  84.3
-``b_from_ram``  ``c_addr``      532.0   548.3   537.8   543.9   62.4   66.9   63.6   61.7
-``b_from_ram``  ``c_valid``     548.3   586.6   545.6   613.3   90.2   84.2   95.5   61.5
-``b_from_ram``  ``fill_copy``   605.9   597.9   509.2   553.9   53.9   55.9   60.2   46.4
-``c_word``      ``b_from_c``    198.4   178.7   180.4   150.5   56.7   78.5   62.4   75.7
-``c_word``      ``b_from_d``    210.2   133.4   171.5   136.7   64.2   57.7   57.7   71.9
-``c_word``      ``b_from_ram``  131.8   156.1   174.5   132.7   50.3   68.9   66.7   73.9
-``c_word``      ``b_lane``      279.3   293.6   278.5   226.7   44.5   37.8   28.2   37.8
-``c_word``      ``c_word``      254.5   250.6   238.4   217.0   53.6   49.7   60.5   58.3
-``c_word``      ``d_word``      305.6   304.1   276.7   262.2   38.9   39.3   42.2   43.2
-``c_word``      ``u_regfile``   201.0   189.6   160.3   130.2   166.6  161.2  165.7  166.7
+``b_from_c``    ``a_addr``      523.6   529.7   483.8   506.5   48.1   39.6   55.9   40.2
+``b_from_c``    ``b_addr``      573.3   606.7   562.9   594.1   45.7   37.3   45.1   29.8
+``b_from_c``    ``b_valid``     593.5   586.3   571.4   588.3   67.0   80.6   79.3   74.8
+``b_from_d``    ``a_addr``      515.7   522.7   437.8   489.0   54.5   49.7   61.5   53.2
+``b_from_d``    ``a_valid``     563.3   598.5   527.4   559.2   71.9   63.2   67.5   58.3
+``b_from_d``    ``b_addr``      565.3   599.6   516.9   587.0   60.3   52.0   74.9   44.5
+``b_from_d``    ``b_valid``     585.6   579.3   525.3   581.2   81.6   90.8   108.2  84.7
+``b_from_d``    ``c_addr``      532.5   539.6   494.9   517.1   54.1   49.5   53.2   41.5
+``b_from_d``    ``c_valid``     550.5   591.7   539.2   618.0   76.4   65.4   78.4   46.0
+``b_from_ram``  ``a_addr``      493.4   497.6   426.4   474.1   68.7   65.5   72.1   64.7
+``b_from_ram``  ``a_valid``     560.7   594.3   544.5   556.7   90.1   80.2   83.5   75.9
+``b_from_ram``  ``b_addr``      542.5   573.8   504.4   561.3   74.5   63.5   81.3   54.4
+``b_from_ram``  ``b_valid``     565.7   552.9   515.9   557.1   91.9   99.2   109.7  92.9
+``b_from_ram``  ``c_addr``      529.9   535.4   512.0   514.6   67.7   64.4   62.9   54.2
+``b_from_ram``  ``c_valid``     547.9   587.5   556.2   615.5   94.6   82.4   94.4   63.6
+``b_from_ram``  ``fill_copy``   607.0   602.5   469.4   504.9   53.7   47.5   101.1  89.9
+``c_word``      ``b_from_c``    186.2   202.3   199.7   192.1   52.2   75.8   65.2   74.0
+``c_word``      ``b_from_d``    199.4   191.7   188.5   183.1   59.3   74.9   60.8   69.9
+``c_word``      ``b_from_ram``  132.3   226.1   187.7   175.4   45.6   69.3   70.6   72.7
+``c_word``      ``b_lane``      266.6   302.0   289.2   279.8   40.8   36.4   35.1   36.6
+``c_word``      ``c_word``      221.9   251.0   231.6   241.1   52.7   48.6   59.2   56.7
+``c_word``      ``d_word``      292.7   309.9   293.0   304.7   34.4   39.5   43.0   38.8
+``c_word``      ``u_regfile``   178.2   194.9   163.4   169.2   167.9  166.2  167.8  167.0
 ==============  ==============  ======  ======  ======  ======  =====  =====  =====  =====
 
-The worst setup path of the loop starts at the SRAM of bank 3 and the
-worst hold path runs from ``b_lane`` into ``c_word`` of bank 2.
+The table is taken from ``reports/update_loop_ss.rpt`` and
+``reports/update_loop_ff.rpt`` of the build folder. The worst setup path
+of the loop runs from ``b_from_ram`` into ``c_word`` of bank 0, and the
+worst hold path from ``b_addr`` into ``b_from_c`` of bank 3.
 
 Path counts
 -----------
@@ -143,7 +144,7 @@ a loop path.
 Checks seen to fail
 ===================
 
-The report of the commit before ``3ecbb92`` passed a two-cycle setup
+The report as it ran in run 6 passed a two-cycle setup
 exception on ``c_word[5]`` of bank 2, because it kept a single register
 of each bus (``dict lappend`` with two keys keeps only the last one). The
 same input now fails at both corners, with exit status 1::
