@@ -21,20 +21,20 @@ specification below, and how it is built in *KLODZKO-DVF displaced-vertex
 finder: design plan*, called the plan. This document gives what the chip
 needs in order to place, power, clock, route over and test the block.
 
-Every figure names the run that gave it, as listed below. The layout
-figures come from a build made before release. The release layout will be
-built with further flow steps (an ECO stage and tie cells), and every
-table that carries a layout figure is then refreshed from it. The pin,
-supply and M7 tables are generated from the final DEF by ``make
-pin-table``, and the floorplan figure by ``make floorplan-figure``.
+Every figure names the run that gave it, as listed below. All layout
+figures come from the release layout, release 1.0. The pin, supply and M7
+tables are generated from its final DEF by ``make pin-table``, and the
+floorplan figure by ``make floorplan-figure``.
 
 ==========  ==================================================================
 Source      Run
 ==========  ==================================================================
-layout      ``make backend`` at commit ``e605f73``, and the report targets
-            named in each table, run on that build folder
-run 6       ``make signoff`` at commit ``42d4b57``, run 6 of the *Runs
-            table*, whose figures are recorded in ``runs/signoff.csv``
+run 7       ``make signoff`` as one command on an empty build folder at
+            commit ``f44a7fb``, run 7 of the *Runs table*, whose sign-off
+            figures are recorded in ``runs/signoff.csv``, followed by
+            ``signoff run signoff/dvf.toml --release``
+layout      the build folder of run 7, and the report targets named in each
+            table, run on it
 plan        the plan, by section
 ==========  ==================================================================
 
@@ -72,7 +72,7 @@ cells of each unit.
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the layout at ``e605f73`` (``make floorplan-figure``).
+   Floorplan of the release layout (``make floorplan-figure``).
 
 The lanes fill the west half, with the track ingress at the north-west,
 the radius table in the south-west quarter among the lanes' constant
@@ -107,10 +107,12 @@ SDC        ``6_final.sdc``             ``make finish``   ``func`` mode, with the
 SDC        ``constraints/*.sdc``       committed         ``func`` and ``shift`` modes as written
 =========  ==========================  ================  =================================================
 
-The LEF and the two Liberty views will be committed as
+The LEF and the two Liberty views are also committed as
 ``views/dvf.lef``, ``views/dvf_ss.lib`` and ``views/dvf_ff.lib``, each
-beginning with a line saying that it is generated and by which target.
-The GDS, netlist and SPEF stay build products.
+beginning with a line that names the target that generates it. ``make
+release-views`` copies them from the build folder, and sign-off's
+``rebuilt`` check compares them with every new build. The GDS, netlist
+and SPEF stay build products.
 
 The Liberty views model the block with the chip's buses on the reserved
 M7 tracks. ``make bus-spef`` adds a minimum-width wire on every reserved
@@ -126,9 +128,9 @@ The figures of that extraction are given below.
 Figure                                      Value            Source
 ==========================================  ===============  ==========================
 bus wires                                   810              layout, ``make bus-spef``
-couplings to block nets                     30,274           layout, ``make bus-spef``
-block nets coupled                          1,091            layout, ``make bus-spef``
-coupling in all                             1,904.4 fF       layout, ``make bus-spef``
+couplings to block nets                     35,282           layout, ``make bus-spef``
+block nets coupled                          1,171            layout, ``make bus-spef``
+coupling in all                             2,191.0 fF       layout, ``make bus-spef``
 ==========================================  ===============  ==========================
 
 Two kinds of figure are estimates. The register files have a typical
@@ -154,8 +156,7 @@ and south edges.
 The table comes from the layout (``make pin-table``), and every pin is
 listed in section 11. The scan pins are spread along the north edge in
 several spans, and ``scan_mode``, ``scan_en`` and the ``scan_out`` pins lie
-above the north bank pairs, where the plan placed the scan pins clear of
-them (plan, section 7.2).
+above the north bank pairs (plan, section 7.2).
 
 Port budgets
 ------------
@@ -207,11 +208,11 @@ grid add up against the 3% rail limit.
 ==========================================  ======================  =======
 Figure                                      Value                   Source
 ==========================================  ======================  =======
-power at the workload                       34.2 mW                 run 6
-of which the eight register files           20.0 mW (specified)     run 6
-worst static drop in the block              1.58% (11.0 mV)         run 6
-share of the 3% limit used by the block     53%                     from run 6
-left for the chip's grid                    1.42% of the rail       from run 6
+power at the workload                       34.4 mW                 run 7
+of which the eight register files           20.0 mW (specified)     run 7
+worst static drop in the block              1.58% (11.1 mV, VSS)    run 7
+share of the 3% limit used by the block     53%                     from run 7
+left for the chip's grid                    1.42% of the rail       from run 7
 ==========================================  ======================  =======
 
 Clocks
@@ -241,16 +242,16 @@ ps. The register files and clock gates are not counted.
 ======  ===========  =========  =====  =====  =====  =====  ===================================
 Corner  Clock        Registers  Min    Mean   Max    Skew   Source
 ======  ===========  =========  =====  =====  =====  =====  ===================================
-SS      ``clk``      5,915      246.5  262.6  281.8  35.3   layout, ``make report-clock-trees``
-SS      ``ctl_clk``  1,755      271.9  277.4  283.2  11.3   layout, ``make report-clock-trees``
-FF      ``clk``      5,915      149.1  157.0  166.1  16.9   layout, ``make report-clock-trees-ff``
-FF      ``ctl_clk``  1,755      157.2  161.9  165.5  8.3    layout, ``make report-clock-trees-ff``
+SS      ``clk``      5,915      249.8  268.5  286.2  36.4   layout, ``make report-clock-trees``
+SS      ``ctl_clk``  1,755      269.1  277.0  283.0  13.9   layout, ``make report-clock-trees``
+FF      ``clk``      5,915      151.3  161.4  175.1  23.7   layout, ``make report-clock-trees-ff``
+FF      ``ctl_clk``  1,755      155.2  161.9  166.1  10.9   layout, ``make report-clock-trees-ff``
 ======  ===========  =========  =====  =====  =====  =====  ===================================
 
-The mean of ``ctl_clk`` is 14.9 ps later than that of ``clk`` at SS and
-4.9 ps later at FF, within the 40 ps offset. The register files' clock
-pins are tapped ahead of their bank's registers, by 48.6 to 56.6 ps at SS
-and 24.2 to 29.8 ps at FF (same reports).
+The mean of ``ctl_clk`` is 8.5 ps later than that of ``clk`` at SS and
+0.5 ps later at FF, within the 40 ps offset. The register files' clock
+pins are tapped ahead of their bank's registers, by 43.2 to 50.4 ps at SS
+and 20.8 to 25.5 ps at FF (same reports).
 
 Slack at the boundary
 ---------------------
@@ -265,23 +266,23 @@ any further offset at the chip.
 ==============================  ===========  =========
 Paths                           Setup, SS    Hold, FF
 ==============================  ===========  =========
-``trk_*`` inputs                110.6        20.7
-``trk_ready``                   232.1        65.3
-``vtx_*`` outputs               163.4        35.0
-``vtx_ready``                   41.0         20.1
-``axi_*`` inputs                654.3        12.1
-``axi_*`` outputs               870.6        28.5
-``scan_in``                     74.1         5.4
-``scan_out``                    91.0         21.2
-``clk`` to ``ctl_clk``          74.1         12.3
-``ctl_clk`` to ``clk``          55.4         17.9
-all paths                       4.7          5.4
+``trk_*`` inputs                86.7         20.7
+``trk_ready``                   230.8        66.7
+``vtx_*`` outputs               163.0        34.1
+``vtx_ready``                   48.1         32.6
+``axi_*`` inputs                657.8        17.9
+``axi_*`` outputs               877.5        29.5
+``scan_in``                     73.7         24.7
+``scan_out``                    74.4         25.6
+``clk`` to ``ctl_clk``          73.7         22.0
+``ctl_clk`` to ``clk``          74.4         27.0
+all paths                       23.0         13.0
 ==============================  ===========  =========
 
-Sign-off of the block alone, without the buses, gave setup +19.7 ps at SS
-and hold +5.2 ps at FF (run 6). The smallest hold margins lie on the
-``scan_in`` pins, which the ``func`` mode times at speed, and on the AXI
-inputs.
+Sign-off of the block alone, without the buses, gave setup +42.9 ps at SS
+and hold +11.9 ps at FF (run 7), the hold on a scan path inside the
+ranker. The smallest hold margins at the boundary lie on the AXI and
+track inputs.
 
 M7 reservation
 ==============
@@ -382,7 +383,7 @@ Mode       Exception                                     Reason
 =========  ============================================  ===========================================
 
 Sign-off counted 10 exceptions, which cover 5,776 of the 33,760 timed
-endpoints (run 6).
+endpoints (run 7).
 
 Known limits and open weaknesses
 ================================
@@ -392,26 +393,28 @@ The block is handed over with the following limits:
 - Every figure that involves the register files rests on their
   typical-only Liberty with a 10% derate, and power and drop on the
   specified 2.5 mW per macro, so they are estimates.
-- Hold closes with +5.2 ps at FF (run 6), and the paths between the clocks
-  keep 12.3 ps at FF beyond the 40 ps offset (section 5.3).
+- Hold closes with +11.9 ps at FF in sign-off and +12.9 ps with the
+  buses (run 7), and the paths between the clocks keep 22.0 ps at FF
+  beyond the 40 ps offset (section 5.3).
 - The bus coupling timing is a static bound with its own extraction.
   Every bus wire is taken to switch against every block wire at the worst
-  time, with no timing windows and no noise check.
-- The hand-off views are rebuilt by ``make backend`` and not yet
-  committed, so sign-off's ``rebuilt`` check has nothing to compare.
+  time, with no timing windows and no noise check. Its timer reads setup
+  at SS about 20 ps lower than sign-off's (+23.0 ps with the buses,
+  against +42.9 ps without them in sign-off), so the buses' own cost is
+  the check's difference between its two readings, 0.8 ps.
 - The Liberty views cover the ``func`` mode only. The ``shift`` mode has
   its SDC and no view.
 - The committed SDCs source the sign-off command's SDC procedures
   (``/opt/signoff/sdc.tcl``) for the port budgets. The ``func`` SDC
   written by the flow has the budgets resolved, and the ``shift`` mode has
   no such copy.
-- DRC passes with 19,467 markers of the classes that stock ASAP7 blocks
-  also show, which sign-off counts apart (run 6).
+- DRC passes with 19,449 markers of the classes that stock ASAP7 blocks
+  also show, which sign-off counts apart (run 7).
 - The M7 check ignores via orientation.
 - The scan flush covers shifting only, without delays and without
   capture, and the four-state reset check runs on the RTL.
-- The all-ones write masks of the register files are driven by 525 tie
-  cells placed beside the macros (layout).
+- Every constant pin and port has a tie cell of its own, 528 in all,
+  most of them beside the register files' all-ones write masks (layout).
 - A spy dump has no spare bit, so the first dump after a core reset
   carries no restart flag, and calibration software must discard it.
 
