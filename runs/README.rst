@@ -45,7 +45,9 @@ Run 7 is release 1.0: ``make signoff`` as one command on an empty build
 folder in a clean checkout of ``f44a7fb``, which gave SIGNOFF PASS and
 wrote ``runs/signoff.csv``, then ``signoff run signoff/dvf.toml
 --release`` on the same build in a clean checkout of ``c0d2b3e``, which
-adds only that record. With the buses its setup at SS is +23.0 ps and its
+adds only that record. The release run also gave SIGNOFF PASS, with 31
+checks passed, among them ``lock``, ``rebuilt``, the six planted faults
+and ``record``, in 34 minutes. With the buses its setup at SS is +23.0 ps and its
 hold at FF +12.9 ps in the bus coupling check. Run 1 gives the
 synthesized area of three and five lanes.
 
