@@ -24,107 +24,115 @@ place, power, clock and route over the hard macro is in
 and `make floorplan-figure` generate from a finished build
 (`flow/documents.mk`).
 
+## Release 1.0
+
+Release 1.0 is the layout of commit `f44a7fb`, judged as run 7 of
+[runs/README.rst](runs/README.rst): `make signoff` as one command on an
+empty build folder in a clean checkout of `f44a7fb` gave **SIGNOFF PASS**
+and recorded its figures in `runs/signoff.csv` (commit `c0d2b3e`), and
+`signoff run signoff/dvf.toml --release` on the same build in a clean
+checkout of `c0d2b3e` gave **SIGNOFF PASS** at the release bars, with
+31 checks passed, among them `lock`, `rebuilt`, all six planted faults
+and `record`, and `frozen`, `antenna` and `levels` not applicable. Every figure below comes from
+that run. The commits after `c0d2b3e` change only documents. The hand-off
+views and what the chip must do are in
+[doc/integration.rst](doc/integration.rst).
+
 ## Targets and results
 
 The table compares the specification's targets with the measured
-figures. Sign-off figures come from run 6 of [runs/README.rst](runs/README.rst),
-`make signoff` run as one command on an empty build folder at commit
-`42d4b57`: the flow to GDS and the views, the whole
-`signoff run signoff/dvf.toml --record` and the project's own checks. The
-later commits change no input of that layout but one line of
-`tools/tools.mk` that only the early sign-off reads, and the rebuilt DEF
-is byte for byte the same. Figures that rest on the register file's
-typical-only Liberty, timing into and out of the macros and all power and
-drop, are estimates.
+figures of run 7. Figures that rest on the register file's typical-only
+Liberty, timing into and out of the macros and all power and drop, are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 892.8 ps, slack >= 0 | +19.7 ps (`func`, SS) | sign-off, run 6 |
-| Hold at FF and SS | slack >= 0 | +5.2 ps (FF), +16.0 ps (SS) | sign-off, run 6 |
-| Shift mode, 5 ns | slack >= 0 | setup +1,855 ps, hold +5.2 ps | sign-off, run 6 |
-| Timing with the chip's M7 buses beside the block | slack >= 0 (from the second review) | setup +4.7 ps at SS, hold +5.4 ps at FF, in the check's own extraction | `make check-bus-timing`, run 6 |
-| Longest fill, sustained 48-track events | <= 672 cycles | 492 cycles; mean event interval 455 | bench `test=workload`, goal `bench_fill_cycles` |
-| Placed timing bar at SS, scan flops and clock gates in | WNS >= -45 ps | -11.7 ps after placement, TNS -11.7 ps; +19.7 ps after the tree, routing and repair | `make place`, sign-off, run 6 |
-| Lane count | 3 to 5, nearest 50,000 placed cells | 5 lanes, 47,494 placed cells (39,084 synthesized) | [runs/lanes.rst](runs/lanes.rst), sign-off, run 6 |
-| Outline | 3:2, 54% starting utilization | die 155.52 x 103.68 um (16,124.3 um2), core 149.04 x 99.36 um, 53.7% | floorplan check |
+| Core clock, setup at SS | 892.8 ps, slack >= 0 | +42.9 ps (`func`, SS) | sign-off, run 7 |
+| Hold at FF and SS | slack >= 0; the plan keeps +10 ps at FF | +11.9 ps (FF), +32.6 ps (SS) | sign-off, run 7 |
+| Shift mode, 5 ns | slack >= 0 | setup +1,809 ps, hold +11.9 ps | sign-off, run 7 |
+| Timing with the chip's M7 buses beside the block | setup >= 0 at SS; the plan keeps +10 ps of hold at FF | setup +23.0 ps at SS, hold +12.9 ps at FF, in the check's own extraction | `make check-bus-timing`, run 7 |
+| Longest fill, sustained 48-track events | <= 672 cycles | 492 cycles (least 416, mean 451.3 over 24 events); event interval 455 | bench `test=workload`, goal `bench_fill_cycles`, [runs/fill_time.rst](runs/fill_time.rst) |
+| Two-bank event | stalls the input, list exact | 776 cycles for 1,536 votes, list exact | bench `test=corner`, run 7 |
+| Placed timing bar at SS, scan flops and clock gates in | WNS >= -45 ps | -8.7 ps after placement; +42.9 ps at sign-off | `make place`, sign-off, run 7 |
+| Lane count | 3 to 5, nearest 50,000 placed cells | 5 lanes, 49,647 placed cells (39,084 synthesized) | [runs/lanes.rst](runs/lanes.rst), sign-off, run 7 |
+| Outline | 3:2, 54% starting utilization; die at most 16,124.32 um2 | die 155.52 x 103.68 um (16,124.3 um2), core 149.04 x 99.36 um, 53.7% at the start, 64.8% routed | floorplan check, goal `die_area_um2` |
 | Scan | 16 chains, clock gating throughout | 16 chains of 478 to 479 flops, 1 lockup latch, every chain flushed; 826 clock gates | `make scan-flush`, synthesis |
 | Signal layers | M1 to M7, every third M7 track free | 810 of 2,430 M7 tracks reserved, no wire on them, open in the LEF | `make check-m7` |
-| SLVT share | <= 35% of cells | 6.2% | `make check-slvt` |
-| Static IR drop | <= 3% per rail | 1.58% (11.0 mV), worst rail | sign-off, run 6 |
-| Power at the workload | estimate, 2.5 mW per SRAM | 34.2 mW, of which 20.0 mW for the eight SRAMs | sign-off, run 6 |
-| Clock trees | bounded skew, ctl_clk within 40 ps of clk | skew 35.3 ps (clk), 11.3 ps (ctl_clk); mean arrivals 14.9 ps apart | `make report-clock-trees`, run 6 |
-| Update loop | every path closed, no exception | all 88 source and register pairs met at SS, none excepted | `make report-update-loop`, run 6 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage, run 6 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run 6 |
-| DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 6 |
+| SLVT share | <= 35% of cells | 9.8% | `make check-slvt` |
+| Static IR drop | <= 3% per rail | 1.58% (11.1 mV), worst rail | sign-off, run 7 |
+| Power at the workload | estimate, 2.5 mW per SRAM | 34.4 mW, of which 20.0 mW for the eight SRAMs | sign-off, run 7 |
+| Clock trees | bounded skew, ctl_clk within 40 ps of clk | skew 36.4 ps (clk), 13.9 ps (ctl_clk) at SS; mean arrivals 8.5 ps apart | `make report-clock-trees`, run 7 |
+| Update loop | every path closed, no exception | 92 source and register pairs, worst +132.3 ps (SS setup) and +29.8 ps (FF hold), 13,592 paths, none negative, none excepted | `make report-update-loop`, [runs/update_loop.rst](runs/update_loop.rst) |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage, run 7 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run 7 |
+| Planted faults | each caught | 6 of 6 at the release (4 in every run) | sign-off faults, run 7 |
+| Committed views | equal to each rebuild | LEF equal, both Liberty views with 0 entries differing | sign-off rebuilt, run 7 |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off, run 7 |
 
 ## Status
 
-The outline is frozen (section 11 of [doc/plan.rst](doc/plan.rst)). The
-RTL changed after the freeze only for the second design review (R11, R12
-and R14 in [doc/design_review.rst](doc/design_review.rst)): both edges of
-each reset now pass the synchronizers, `STATUS.idle` tells software when
-it may reprogram, and the first list after a core reset carries a restart
-flag. The outline stays as frozen.
+The RTL and the outline are frozen (section 11 of
+[doc/plan.rst](doc/plan.rst)). Since run 6 the flow gained an ECO stage
+that repairs hold on the extracted routed layout, with the chip's buses
+beside it, a tie cell for every tied pin, and committed hand-off views;
+the bench gained checks of `STATUS.idle` after an end-of-event beat and of
+AXI responses held across each reset. [runs/closure.rst](runs/closure.rst)
+records the ECO and the tie cells.
 
-`make signoff`, run as one command on an empty build folder at commit
-`42d4b57` (run 6), gives **SIGNOFF PASS**: 28 checks passed, and six had
-nothing to judge (`frozen`: no ECO yet; `antenna`: ASAP7 has no antenna
-rules; `rebuilt`: no committed views; `levels`: no hardened block;
-`faults`: none listed; `record`: that run wrote `runs/signoff.csv`, which
-later runs are held to). Every one of the project's own checks passed in
-the same command. It took 37.5 minutes on 8 threads, of which about three
-went on redoing the tree and routing stages after a mid-run edit of
-`tools/tools.mk`; the rebuilt layout was byte for byte the same.
+Run 7 gave SIGNOFF PASS in `make signoff` with 29 checks passed, and
+`lock`, `frozen` (no ECO of the frozen design is configured), `antenna`
+(ASAP7 has no antenna rules), `levels` (no hardened block) and `record`
+(written by that run) not applicable; `lock` was not applicable there
+only because that checkout had no locked files beside it, and the
+release run compared it. Every one of the project's own checks passed in
+the same command: four-state, scan flush, M7, bus coupling timing, SLVT,
+clock trees and update loop. `make signoff` took 43 minutes on 8 threads.
 
-Nothing is pending: every check of run 6 and every project check passed,
-and no limit was found to misstate the requirements, so neither
-`signoff/pending` nor `tb/pending` exists. CI (`.ci/run`) passed on clean
-clones of `5c08876` (17 min 8 s) and `5a77198` (16 min 31 s); the commits
-after those change only the README.
+Nothing is pending: no limit was found to misstate the requirements, and
+neither `signoff/pending` nor `tb/pending` exists. CI (`.ci/run`) passed
+on a clean clone of `0185a3a` in 16 min 21 s, against an aim of 20; the
+commit after it changes only this README.
 
 Closed:
 
-- The full-size RTL with five lanes passes all fourteen bench runs (in
+- The full-size RTL with five lanes passes all sixteen bench runs (in
   twelve entries, as sign-off allows), on the RTL and on both netlists
   from four starts, with coverage and mutants in CI; the review table
   names a covering run for each of R1 to R15.
-- The routed block closes setup and hold with a switching bus wire on
-  every reserved M7 track beside it, and the hand-off timing views are
-  written from that extraction (`make check-bus-timing`).
-- The flow runs from RTL to GDS, LEF, Liberty at SS and FF, netlist, SPEF
-  and SDC in about four minutes (`make backend`).
+- Hold at FF keeps more than the block's 10 ps margin in sign-off and
+  with the chip's buses, after an ECO of 1,595 hold buffers (118.7 um2).
+- No buffer sits on a constant net: 528 tie cells drive the 524 tied pins
+  and the 4 constant ports.
+- The LEF and the SS and FF Liberty views are committed under `views/`
+  and compared with every rebuild.
+- Six planted faults of this design fail the check that guards each.
 - The netlist of the flow is proved equal to the RTL in CI.
-- The project's own checks pass: four-state reset check, scan flush,
-  M7 reservation, bus coupling timing, SLVT share, clock trees and update
-  loop.
 
 Open:
 
 - Every figure that involves the register files rests on their
   typical-only Liberty with a 10% derate, and power and drop on the
   specified 2.5 mW per macro, so they are estimates.
-- Hold closes with +5.2 ps at FF, which leaves little for the chip's own
-  clock offset beyond the 40 ps that the constraints already carry.
 - The bus coupling check is a static bound with its own extraction: every
   bus wire is taken to switch against every block wire at the worst time,
-  with no timing windows and no noise check, and its slack differs from
-  sign-off's by a few picoseconds because sign-off's extraction sets its
-  own via resistances. Its setup margin at SS is +4.7 ps.
-- The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
-  are rebuilt by `make backend` and not committed, so sign-off's `rebuilt`
-  check has nothing to compare.
-- DRC passes with 19,467 markers of the classes that stock ASAP7 blocks
+  with no timing windows and no noise check. Its timer reads setup at SS
+  about 20 ps lower than sign-off (see [tools/README.rst](tools/README.rst)),
+  so its absolute setup figure is pessimistic and the buses' own cost is
+  the difference between its two readings (0.8 ps).
+- The ECO's 13 ps margin covers the difference between the flow's
+  extraction and sign-off's as seen on trial builds, not a bound.
+- The Liberty views cover the `func` mode only.
+- DRC passes with 19,449 markers of the classes that stock ASAP7 blocks
   also show, which sign-off counts apart.
 
 Weaknesses found and not closed:
 
 - The scan flush covers shifting only, without delays and without
   capture. The four-state check runs on the RTL, not on a netlist.
-- The M7 check ignores via orientation, and the update-loop report gives
-  the worst path of each source and register pair rather than every path.
-- About 560 buffers sit behind tie cells, mostly for the all-ones write
-  masks of the register files.
+- The M7 check ignores via orientation, and the update-loop report
+  enumerates at most 50 paths into each register input.
+- The ECO stage's stop on a routing violation was not seen to fail,
+  because the router left no violation in any trial.
 - Three mutants survive, each found by reasoning to change no output:
   the lost reset of the fill-time flag (no histogram write follows a core
   reset before the next dispatch reloads it), the stall counter's add of
@@ -140,6 +148,8 @@ Weaknesses found and not closed:
   beat and the last vote write, with a `VOTE_COUNT` read between each
   pair. An idle bit that rises less than about 16 cycles before the last
   write can pass unseen.
+- The two-bank event's own input stall is not measured: the bench checks
+  that `STALL_COUNT` is not 0 after the corner run as a whole.
 
 ## Building
 
@@ -154,10 +164,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 |---|---|
 | `make ci` | The test command: model tests, the bench, coverage and mutants through sign-off, the flow through placement with its checks, equivalence and the early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan stitching |
-| `make backend` | Clock trees, routing, final layout, GDS, LEF and Liberty views at SS and FF |
+| `make backend` | Clock trees, routing, the two ECO rounds, final layout, GDS, LEF and Liberty views at SS and FF |
+| `make release-views` | Copies the LEF and Liberty views of a finished build to `views/` |
+| `make pin-table`, `make floorplan-figure` | The pin table and floorplan figure of the integration notes, from a finished build |
 | `make backend-checks` | M7 reservation, SLVT share, bus coupling timing, clock trees, update-loop timing |
 | `make four-state`, `make scan-flush` | Four-state reset check on the RTL, scan flush of the final netlist |
-| `make signoff` | Everything above from a clean build, then the full sign-off run, which records its figures in `runs/signoff.csv` |
+| `make signoff` | The backend, the full sign-off run, which records its figures in `runs/signoff.csv`, and the project's own checks |
 
 Every stage writes its database to `build/dvf/` and is redone only when
 the content of its inputs changes. CI runs `.ci/run`, which installs
@@ -169,11 +181,12 @@ pytest and calls `make ci`.
 |---|---|
 | `rtl/` | The design, one module per file |
 | `sim/` | Simulation models of the SRAM macro and of the library cells that the RTL instantiates |
-| `tb/`, `tests/` | Testbench, generated test cases, four-state and scan-flush benches |
+| `tb/`, `tests/` | Testbench, generated test cases, four-state and scan-flush benches, planted faults |
 | `model/` | Bit-exact reference model and the case generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Floorplan, power grid, placement, scan, clock tree, routing and finishing stages; own checks |
 | `tools/` | Everything that names the tools |
 | `signoff/` | Sign-off configuration and locked limits; a `pending` list stands here while a target is unmet |
+| `views/` | Committed hand-off views (LEF, Liberty at SS and FF), generated by the flow |
 | `runs/` | Runs table and run records |
-| `doc/` | Specification, plan and review |
+| `doc/` | Specification, plan, review, integration notes and pin table |
