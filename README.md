@@ -33,8 +33,8 @@ and recorded its figures in `runs/signoff.csv` (commit `c0d2b3e`), and
 `signoff run signoff/dvf.toml --release` on the same build in a clean
 checkout of `c0d2b3e` gave **SIGNOFF PASS** at the release bars, with
 31 checks passed, among them `lock`, `rebuilt`, all six planted faults
-and `record`, and `frozen`, `antenna` and `levels` not applicable. Every figure below comes from
-that run. The commits after `c0d2b3e` change only documents. The hand-off
+and `record`, and `frozen`, `antenna` and `levels` not applicable. Every
+figure below comes from run 7. The commits after `c0d2b3e` change only documents. The hand-off
 views and what the chip must do are in
 [doc/integration.rst](doc/integration.rst).
 
