@@ -14,7 +14,8 @@ PLACE_THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL       := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR   ?= rtl
+RTL       := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC  := constraints/dvf_func.sdc
 SDC_SHIFT := constraints/dvf_shift.sdc
 FLOW_BASE := flow/settings.tcl flow/common.tcl
@@ -137,5 +138,6 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/eco1.mk
 include flow/documents.mk
 include tools/checks.mk
