@@ -185,7 +185,8 @@ Histogram
 
 The histogram has 4096 bins. A bin's index is {z[1:0], ring[4:0],
 phi[4:0]}, so the index is ``z * 1024 + ring * 32 + phi``. Every count is
-8 bits and saturates at 255. All counts are zero when an event begins. The
+8 bits and saturates at 255, and a vote on a bin at 255 is counted in
+``SAT_COUNT`` (section 6.2). All counts are zero when an event begins. The
 final counts of an event do not depend on the order in which its votes
 are applied.
 
@@ -300,6 +301,8 @@ Register                 Addr   Type  Fields
 ``STALL_COUNT``          0x050  ro    lane cycles lost to a bank conflict
 ``FILL_LAST``            0x054  ro    fill time of the last event, in ``clk`` cycles
 ``FILL_MAX``             0x058  ro    longest fill time since reset
+``SAT_COUNT``            0x05C  ro    votes on a bin that already held 255
+                                      (release 1.1)
 ``RADIUS_KD[r]``         0x100  rw    [15:0] ``A[r]``; [31:16] ``B[r]``;
                          + 4r         for r = 0 to 31
 ``RADIUS_T[r]``          0x180  rw    [15:0] ``C[r]``; for r = 0 to 31
@@ -320,6 +323,24 @@ is exact.
 ``STALL_COUNT`` adds, in each ``clk`` cycle, the number of lanes that hold
 a vote that the arbiter does not take in that cycle. Its value depends on
 the arbitration and is not predicted by the reference model.
+
+``SAT_COUNT`` adds, in each ``clk`` cycle, the number of votes written
+into the histogram in that cycle whose bin already held 255. Such a vote
+leaves the count at 255 and is counted in ``VOTE_COUNT`` as well, at the
+same ``clk`` edge. The count that a vote finds includes every earlier vote
+of the event, also one that has not yet been written back to the same
+histogram word (section 7). For an event that is neither cut by a core
+reset nor in flight across a control reset, in list mode and in spy mode
+alike, ``SAT_COUNT`` grows by
+
+.. code-block:: text
+
+   sum over the 4096 bins b of max(0, votes[b] - 255)
+
+where ``votes[b]`` is the number of the event's votes on bin ``b``.
+``VOTE_COUNT`` grows by the sum of ``votes[b]`` over the same event.
+``SAT_COUNT`` was added in release 1.1. In release 1.0 the word at 0x05C
+is unused and reads 0.
 
 The fill time of an event counts the ``clk`` cycles from the edge at which
 its first track enters a lane to the edge at which its last vote is
