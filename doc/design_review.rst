@@ -258,3 +258,95 @@ The plan's figure for an adversarial event was corrected without a
 finding number. Each lane steps the rings in order, so its points
 alternate ring parity and such an event can load at most two banks. It
 takes about 768 cycles rather than 1,536.
+
+Review of the release 1.1 plan
+==============================
+
+Release 1.1 adds the read-only counter ``SAT_COUNT`` as a functional ECO
+on the routed layout of release 1.0 (*KLODZKO-DVF displaced-vertex
+finder: design plan*, section 12). Its plan was reviewed in the same way
+before the ECO was built, and the five findings below were kept. A
+covering check marked planned has not been run on the ECO layout yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan copied the fan-in cone of every new or changed register
+       from the resynthesized netlist into the database, matched by
+       register name. The cone of each bank's saturation flop takes in
+       the stage B word select and byte select, about 120 cells a bank.
+       The cone of the read data register takes in the whole AXI read
+       multiplexer over about 1,840 readable bits, about 1,000 cells,
+       because the new case for word 0x17 changes the logic of every
+       read data bit. The ECO then adds about 1,600 cells against the
+       plan's 190, and 192 nets of each bank's update loop gain a load.
+     - serious
+     - The ECO maps the patched netlist onto the database and stops each
+       copied cone at an existing net of the same function. Each bank's
+       saturation flop takes the existing saturation term of the
+       increment, or the byte select's output. Each read data bit gains
+       one OR with its ``SAT_COUNT`` bit under the decode of word 0x17,
+       which is exact because that word reads 0 in release 1.0.
+     - Planned. The release 1.1 sign-off goals on cells added and nets
+       rerouted (plan, section 12.4), equivalence of the ECO netlist
+       with the resynthesized patched RTL, and the update-loop report
+       on the ECO layout.
+   * - E2
+     - Every free site of the final release 1.0 database holds a filler
+       or decap cell. With every start cell locked, legalization finds
+       no site for a new cell, and unlocking the fill breaks the
+       sign-off rule that no start cell moves.
+     - serious
+     - The fill is removed in windows around the new cells before
+       legalization and laid again after the ECO route. Sign-off's
+       comparison with the start layout exempts filler and decap
+       cells.
+     - Planned. Legalization and the placement check in the ECO stage,
+       and sign-off's comparison with the start layout and its
+       placement check on the ECO layout.
+   * - E3
+     - A new saturation flop joined to the nearest clock leaf can sit
+       behind a clock gate enabled by ``b_valid``. It captures 1 on a
+       saturated vote and holds it while the bank idles, so the counter
+       adds 1 in every cycle of the gap, about 301 for a 300-cycle gap
+       where the model predicts 1. The release 1.0 bench never reads
+       0x05C and would not see it.
+     - serious
+     - Each new clock sink joins a leaf with the same gating as in the
+       resynthesized netlist. The saturation and step flops go on
+       ungated leaves, and the counter flops behind a gate of their own,
+       enabled by a nonzero step. The new
+       bench run ``saturation`` runs on the ECO netlist as well as on
+       the patched RTL.
+     - Planned. Bench run ``test=saturation`` on the patched RTL and on
+       the ECO netlist, and the clock-tree item of sign-off's comparison
+       with the start layout, with the added sinks listed.
+   * - E4
+     - The counter flops are ``clk`` registers placed among the
+       ``ctl_clk`` registers at the south-west. Stitched into the
+       nearest chain, a counter flop can land between two ``ctl_clk``
+       flops, which makes two crossings without a lockup latch. In the
+       ``shift`` mode a 20 ps hop then reads about -35 ps of hold at FF
+       with the 40 ps clock offset.
+     - moderate
+     - Each new flop is stitched into the nearest chain of its own
+       clock, and the chains are kept balanced.
+     - Planned. Scan flush through every chain of the ECO netlist, and
+       ``shift``-mode hold in the release 1.1 sign-off.
+   * - E5
+     - The committed LEF and Liberty views stay equal when a rebuild
+       differs inside the block, so the ECO could start from a database
+       other than the one handed over while every check passes.
+     - moderate
+     - The ECO stage first compares the rebuilt release 1.0 netlist and
+       DEF with digests recorded from the release 1.0 layout, and stops
+       if they differ.
+     - Planned. The digest comparison, which must be seen to fail once
+       on a changed DEF.
