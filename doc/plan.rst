@@ -634,3 +634,125 @@ configuration-to-lane paths; ``vtx_last`` gated with ``vtx_valid``, after
 the four-state check found it unknown after reset; and the reset
 synchronizers' test bypass built from library cells, after the crossing
 search found the raw reset pins on the reset nets.
+
+Release 1.1
+===========
+
+Change
+------
+
+Release 1.1 adds the read-only counter ``SAT_COUNT`` at 0x05C, which
+counts the votes applied to a bin that already held 255 (interface
+specification, section 6.2). Release 1.0 is signed off and frozen, and
+its RTL, flow scripts and constraints stay as they are. The change is
+kept as a patch beside the frozen RTL and is built as a functional ECO
+on the routed release 1.0 database, so the block keeps the abstract, the
+pins and the floorplan of release 1.0.
+
+Each bank registers the saturation term of its stage B increment,
+``b_valid & (&count)``, into ``c_sat`` beside ``c_valid``, with a reset
+by ``rst_n``, and outputs it as ``sat``. A saturated vote is therefore
+counted in the cycle of its write, at the same edge as in ``VOTE_COUNT``.
+``dvf_counters`` adds the four bank bits into the registered 3-bit step
+``sat_step_q`` and the step into the 32-bit counter ``sats_q`` with the
+enable ``|sat_step_q``, as on the path of ``VOTE_COUNT``, and synthesis
+gates the counter's clock on that enable. The AXI read multiplexer
+returns the counter at word 0x17. The change adds 39 registers.
+
+Cell estimate
+-------------
+
+The new logic is estimated from the RTL in the following table. Every
+new register carries a synchronous reset, which costs one gate a bit.
+
+============================================================  =====  =====
+Part                                                          Flops  Gates
+============================================================  =====  =====
+saturation flag of each bank, AND of ``b_valid`` with the     4      8
+all-ones term of the selected byte, and reset
+step, sum of four bits into three, and reset                  3      11
+counter, 32-bit increment by the step, and reset              32     96
+clock gate of the counter and its enable, OR of the step      --     2
+read path, decode of word 0x17 and one OR a read data bit     --     35
+total                                                         39     152
+============================================================  =====  =====
+
+The change is therefore about 40 flops and 150 gates, 190 cells, under
+1% of the 49,647 placed cells of release 1.0.
+
+ECO steps
+---------
+
+The functional ECO runs on a copy of the routed release 1.0 database in
+the following steps:
+
+1. The release 1.0 netlist and DEF are rebuilt and compared with digests
+   recorded from the release 1.0 layout. The ECO stops if they differ,
+   because the committed LEF and Liberty views stay equal when a
+   rebuild differs inside the block.
+2. The patched RTL is synthesized with the release 1.0 settings. This
+   netlist is the reference for equivalence.
+3. The patched netlist is mapped onto the database. Each new cone stops
+   at an existing net of the same function, so the saturation flag takes
+   the existing saturation term of the increment or the byte select's
+   output. Each read data bit gains one OR with its ``SAT_COUNT`` bit
+   under the decode of word 0x17, which is exact because that word reads
+   0 in release 1.0.
+4. Fill is removed in windows around the new cells, because every free
+   site of the final database holds a filler or decap cell. The new
+   cells are legalized with every start cell locked, and the placement is
+   checked.
+5. Each new clock sink joins a leaf with the same gating as in the
+   resynthesized netlist. The saturation and step flops go on ungated
+   leaves and the counter flops behind their own clock gate.
+6. Each new flop is stitched into the nearest chain of its own clock,
+   and the chains are kept balanced. The counter flops are ``clk``
+   registers placed among the ``ctl_clk`` registers at the south-west,
+   and a ``clk`` flop between two ``ctl_clk`` flops would add two
+   crossings without a lockup latch. The 7,700 scan flops then give
+   chains of 481 and 482 flops.
+7. The new nets are routed, the fill is laid again, and hold is repaired
+   as in the release 1.0 ECO stage (section 6.2).
+
+The release 1.1 bench adds the run ``saturation``, which runs on the
+patched RTL and on the ECO netlist. The ECO netlist is proved equal to
+the resynthesized patched RTL, and sign-off compares the ECO layout with
+the release 1.0 layout, with the added clock sinks listed. The scan
+flush runs through every chain of the ECO netlist, and the update-loop
+report and the ``shift`` mode are timed on the ECO layout.
+
+Goals of the ECO
+----------------
+
+Two sign-off goals bound the size of the ECO, ``cells_added`` and
+``nets_rerouted``, both counted against the release 1.0 layout.
+``cells_added`` counts the new logic cells and leaves out filler, decap
+and other physical cells. ``nets_rerouted`` counts every net whose wiring
+differs from the start, new nets included.
+
+``cells_added`` starts from the 190 cells of section 12.2. Hold repair
+is allowed one buffer for each new flop on its scan hop at FF, 39 in
+all, and the long nets from the four banks to the step register need
+a few repeaters. That gives about 240 cells.
+
+``nets_rerouted`` counts one new net for each added cell, about 240, and
+the existing nets that gain a load or are cut, listed below.
+
+==================================================  ====
+Existing nets                                       Nets
+==================================================  ====
+saturation term and ``b_valid`` of each bank        8
+read data bits, cut for the OR                      32
+read address bits of the decode                     4
+clock leaves of the new flops and the clock gate    8
+scan links cut by a new flop                        39
+scan enable and core reset leaves                   about 10
+total                                               about 100
+==================================================  ====
+
+That gives about 340 nets, together with the neighbours that the router
+moves around the new wires. Both bounds lie well below a copy of whole
+fan-in cones by register name, which adds about 1,600 cells and gives a
+load to 192 nets of each bank's update loop. The goals are set at
+CELLS_ADDED_BOUND for ``cells_added`` and NETS_REROUTED_BOUND for
+``nets_rerouted``.
