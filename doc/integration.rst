@@ -154,7 +154,7 @@ and south edges.
    :end-before: .. pin-groups-end
 
 The table comes from the layout (``make pin-table``), and every pin is
-listed in section 11. The scan pins are spread along the north edge in
+listed in section 12. The scan pins are spread along the north edge in
 several spans, and ``scan_mode``, ``scan_en`` and the ``scan_out`` pins lie
 above the north bank pairs (plan, section 7.2).
 
@@ -417,6 +417,74 @@ The block is handed over with the following limits:
   most of them beside the register files' all-ones write masks (layout).
 - A spy dump has no spare bit, so the first dump after a core reset
   carries no restart flag, and calibration software must discard it.
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only counter ``SAT_COUNT`` at 0x05C, which
+counts the votes applied to a bin that already held 255 (interface
+specification, section 6.2). In release 1.0 that word reads 0. The
+counter is built as a functional ECO on the routed release 1.0 layout
+(plan, section 12), so the chip sees the same block in every other
+respect.
+
+Nothing changes in the abstract. The outline, the pins, the supply pins
+and the open M7 tracks are those of release 1.0, and the release 1.1 LEF
+must equal the release 1.0 LEF. The chip can therefore keep its
+floorplan, its power grid over the block and its bus routes on the
+reserved tracks.
+
+The timing views are new. The ``func`` views are written again from the
+ECO layout, because the read data path and the clock trees gain cells.
+Views of the ``shift`` mode are added at SS and FF, which release 1.0
+did not have (section 10). All four are written by ``make eco-views``,
+one session for each corner and mode, in the same way as the release 1.0
+views (section 2.3). SS is written from the max bus copy and FF from the
+min copy, each with its mode's SDC less its ``set_driving_cell`` lines.
+The views are listed below.
+
+=========  =======================  ==============================================
+View       File                     Content
+=========  =======================  ==============================================
+Liberty    ``dvf_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
+Liberty    ``dvf_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+=========  =======================  ==============================================
+
+The ``shift`` views model the block with both clocks at 5 ns and
+``scan_en`` and ``scan_mode`` at 1. Each ``scan_in`` pin has a setup and
+a hold arc to the clock of the first flop of its chain, ``clk`` or
+``ctl_clk``, and each ``scan_out`` pin a clock-to-output arc from the
+clock of the last. In views written from the release 1.0 layout these
+arcs equal those of the ``func`` views, because each scan pin meets the
+same flop in both modes. The views differ from the ``func`` views in two
+ways:
+
+- The reset synchronizers are bypassed, so ``rst_n`` and ``ctl_rst_n``
+  have setup arcs to the logic that they reset directly.
+- The functional inputs have no hold arcs, because the tester holds them
+  still while it shifts.
+
+The bound of 2.5 ns on the functional outputs in the ``shift`` SDC is
+not carried into the views, which time those outputs by their delays
+alone. ``scan_en`` and ``scan_mode`` have no arcs in any view, because
+each mode holds them constant.
+
+The figures of release 1.1 are given below.
+
+==========================================  ===========  ======================
+Figure                                      Value        Source
+==========================================  ===========  ======================
+cells added by the ECO                      (slot)       release 1.1 sign-off
+nets rerouted by the ECO                    (slot)       release 1.1 sign-off
+setup slack, ``func`` SS                    (slot)       release 1.1 sign-off
+hold slack, FF                              (slot)       release 1.1 sign-off
+setup and hold slack, ``shift`` mode        (slot)       release 1.1 sign-off
+scan flops and chain length                 (slot)       release 1.1 layout
+LEF against release 1.0                     (slot)       release 1.1 layout
+``scan_out`` clock to output, SS and FF     (slot)       ``make eco-views``
+==========================================  ===========  ======================
 
 Pin list
 ========
