@@ -31,6 +31,7 @@ DROP_COUNT  = 0x04C
 STALL_COUNT = 0x050
 FILL_LAST   = 0x054
 FILL_MAX    = 0x058
+SAT_COUNT   = 0x05C
 RADIUS_KD   = 0x100
 RADIUS_T    = 0x180
 
@@ -157,9 +158,16 @@ def rasterize(track, config):
 
 
 def fill(histogram, points):
+    """Number of votes that found their bin already at 255."""
+    saturated = 0
     for index in points:
-        if index is not None and histogram[index] < COUNT_MAX:
+        if index is None:
+            continue
+        if histogram[index] < COUNT_MAX:
             histogram[index] += 1
+        else:
+            saturated += 1
+    return saturated
 
 
 # ----------------------------------------------------------------------------
@@ -260,6 +268,7 @@ class Finder:
         self.track_count = 0
         self.vote_count = 0
         self.drop_count = 0
+        self.sat_count = 0
         self.event_number = 0
         self.restart = True
         self.histogram = [0] * BINS
@@ -308,6 +317,7 @@ class Finder:
             TRACK_COUNT: self.track_count,
             VOTE_COUNT: self.vote_count,
             DROP_COUNT: self.drop_count,
+            SAT_COUNT: self.sat_count,
         }
         if address in counters:
             return counters[address] & 0xFFFF_FFFF
@@ -323,7 +333,7 @@ class Finder:
 
         if not eoe:
             points = rasterize(unpack_track(data), self.config())
-            fill(self.histogram, points)
+            self.sat_count += fill(self.histogram, points)
             votes = sum(index is not None for index in points)
             self.vote_count += votes
             self.drop_count += RINGS - votes

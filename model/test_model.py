@@ -83,6 +83,13 @@ def check_saturation(expected):
     assert (histogram[1234], histogram[7]) == expected
 
 
+def check_saturated_votes(expected):
+    histogram = [0] * dvf.BINS
+    histogram[99] = 250
+    counts = [dvf.fill(histogram, points) for points in ([1234] * 300, [None] * 5 + [7] * 2, [99] * 8)]
+    assert counts == expected
+
+
 def check_plateau(expected):
     histogram = histogram_with({
         (1, 5, 7): 4, (1, 5, 8): 4, (1, 6, 7): 4, (1, 6, 8): 4,
@@ -189,6 +196,32 @@ def check_counters(expected):
     counters = tuple(finder.read(address) for address in
                      (dvf.EVENT_COUNT, dvf.TRACK_COUNT, dvf.VOTE_COUNT, dvf.DROP_COUNT))
     assert counters == expected
+
+
+# Event 0 brings 32 bins to exactly 255, and event 1 gives them two votes
+# more. The counter keeps its value over a control reset between events and
+# wraps at 2^32.
+def check_saturation_counter(expected):
+    finder = straight_finder()
+    values = []
+    for tracks in (255, 257):
+        for _ in range(tracks):
+            finder.beat(straight(4, 1), eoe=False)
+        finder.beat(0, eoe=True)
+        values.append(finder.read(dvf.SAT_COUNT))
+    values.append(finder.read(dvf.VOTE_COUNT))
+    finder.control_reset()
+    values.append(finder.read(dvf.SAT_COUNT))
+    finder.core_reset()
+    values.append(finder.read(dvf.SAT_COUNT))
+    for address, value in gen_cases.zero_config().register_values():
+        finder.write(address, value)
+    finder.write(dvf.CTRL, dvf.CTRL_ENABLE)
+    finder.sat_count = 0xFFFF_FFF0
+    for _ in range(256):
+        finder.beat(straight(4, 1), eoe=False)
+    values.append(finder.read(dvf.SAT_COUNT))
+    assert values == expected
 
 
 def check_event_numbers(expected):
@@ -307,6 +340,7 @@ CHECKS = [
     (check_sector_test, [dvf.bin_index(0, 0, 3), None, None], [dvf.bin_index(1, 0, 3), None, dvf.bin_index(0, 0, 0)]),
     (check_track_packing, 0x3_FFE0_0180_03FF_FFFF, 0x3_FFE0_0080_03FF_FFFF),
     (check_saturation, (255, 2), (300 & 0xFF, 2)),
+    (check_saturated_votes, [45, 0, 3], [46, 0, 4]),
     (check_plateau, [dvf.bin_index(0, 10, 10), dvf.bin_index(1, 5, 7)],
      [dvf.bin_index(0, 11, 10), dvf.bin_index(1, 6, 8)]),
     (check_plane_edges,
@@ -323,6 +357,7 @@ CHECKS = [
      [LAST | dvf.RESTART | dvf.NO_VERTEX]),
     (check_spy_per_event, [1024, 1], [1, 1]),
     (check_counters, (2, 4, 64, 64), (2, 4, 128, 0)),
+    (check_saturation_counter, [0, 64, 512 * 32, 64, 0, 16], [32, 96, 512 * 32, 0, 0, 0x1_0000_0010]),
     (check_event_numbers, [0, 1, 0, 1], [0, 1, 2, 3]),
     (check_restart_flags, [1, 0, 0, 1, 0], [1, 0, 0, 0, 0]),
     (check_registers, (3, 0xFFFFF, 0xFF, 0x0034_5600, 0xBEEF, 0, 0),
