@@ -758,8 +758,72 @@ def case_gap():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Saturation
+# ----------------------------------------------------------------------------
+# Copies of one track vote on the same 32 bins, so copy 256 and later find
+# them at 255. Bin (z, ring, phi) lies in bank {ring[0], phi[0]}, and a
+# track whose phi bin changes parity along its path votes in all four banks.
+
+def bank_of(index):
+    _, ring, phi_bin = dvf.split_index(index)
+    return (ring & 1) << 1 | (phi_bin & 1)
+
+
+def four_bank_track(rng, config, ring, phi_bin, z_bin):
+    """A track through one point, with all 32 points in the sector and in every bank."""
+    for _ in range(1000):
+        track = vertex_tracks(rng, config, 1, ring, phi_bin, z_bin)[0]
+        points = dvf.rasterize(track, config)
+        if None not in points and {bank_of(index) for index in points} == {0, 1, 2, 3}:
+            return track
+    raise ValueError(f"no four-bank track through ring {ring} phi {phi_bin}")
+
+
+def moved_track(track, config, phi_bins):
+    """The same track, phi_bins bins further on every ring."""
+    moved = dvf.Track(track.kappa, track.phi0 + (phi_bins << config.phi_shift), track.d0, track.z0, track.tanl)
+    if None in dvf.rasterize(moved, config):
+        raise ValueError("moved track leaves the sector")
+    return moved
+
+
+# Event 0 gives the bins of one track 264 votes and those of a second track,
+# two phi bins over and so mostly in the same words, 257. Its last tracks
+# are copies of the first, so that every bank's last vote finds a full bin.
+# Event 1 brings the bins of a third track to exactly 255, event 2 is a spy
+# dump of 258 copies and event 3 an ordinary event.
+def case_saturation():
+    case = Case("saturation", 1111)
+    rng = case.rng
+    config = nominal_config()
+    case.configure(config)
+    case.write(dvf.THRESHOLD, 2)
+    case.control()
+
+    first = four_bank_track(rng, config, 10, 12, 1)
+    second = moved_track(first, config, 2)
+    tracks = [first] * 259 + [second] * 257
+    rng.shuffle(tracks)
+    case.event(tracks + [first] * 5)
+    case.check(dvf.SAT_COUNT)
+
+    case.event([four_bank_track(rng, config, 20, 8, 2)] * 255)
+    case.check(dvf.SAT_COUNT)
+
+    case.control(spy=True)
+    case.event([four_bank_track(rng, config, 16, 20, 2)] * 258)
+    case.check(dvf.SAT_COUNT)
+
+    case.control()
+    case.event(physics_event(rng, config, 48))
+    case.check(dvf.SAT_COUNT)
+    case.check_counters()
+    return case
+
+
 CASE_BUILDERS = [case_random, case_workload, case_spy, case_r1, case_corner, case_axi,
-                 case_peaks, case_binning, case_restart, case_gap]
+                 case_peaks, case_binning, case_restart, case_gap, case_saturation]
 
 README = """\
 ==========
