@@ -127,12 +127,20 @@ bench:
 
 ci: model bench ci-flow
 
-# The whole sign-off of the finished layout, then the project's own checks.
-# The run records its figures in runs/signoff.csv, which later runs are
-# compared with.
+# The whole sign-off of release 1.0 and the project's own checks, then the
+# ECO of release 1.1 on that layout, its sign-off and the same checks. Each
+# run records its figures in runs/signoff.csv, which later runs are compared
+# with. A failure of 1.0 is reported at the end and does not stop 1.1.
 signoff: backend
-	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record
-	$(MAKE) -k backend-checks four-state scan-flush
+	@status=0; \
+	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
+	$(MAKE) -k backend-checks four-state scan-flush || status=1; \
+	if $(MAKE) eco1 ECO_START=$(BUILD); then \
+	  $(SIGNOFF_TOOL) run signoff/dvf_eco1.toml -D build=$(ECO_BUILD) -D start=$(BUILD) \
+	    --out $(ECO_BUILD)/signoff --record || status=1; \
+	  $(MAKE) -k eco-checks ECO_START=$(BUILD) || status=1; \
+	else status=1; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -59,19 +59,63 @@ foreach entry $eco_moved_pins {
 # Places
 # ----------------------------------------------------------------------------
 # Each new cell starts at the centre of the pins that it connects to, new
-# cells' pins taken from the previous pass, and is legalized later.
+# cells' pins taken from the previous pass, and is legalized later. A cell
+# that reads only start nets starts beside their drivers instead, so that
+# the tap adds little wire to nets of the start layout, which may lie on
+# the update loop.
 proc pin_center {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Of the start nets that a cell reads, the one whose driver has the least
+# setup slack takes the short wire.
+proc start_drivers {inst} {
+    set points {}
+    set least inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[dict exists $::new_nets [$net getName]]} { return {} }
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set slack [get_property [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]] slack_max]
+            if {$slack < $least} {
+                set points [list [pin_center $other]]
+                set least $slack
+            }
+        }
+    }
+    return $points
+}
+
 set is_new {}
 foreach inst $new_cells { dict set is_new [$inst getName] 1 }
+set new_nets {}
+foreach entry $eco_cells {
+    foreach {pin net_name} [lindex $entry 2] {
+        if {[[ord::get_db_block] findNet $net_name] ne "NULL" && [string match eco1_* $net_name]} {
+            dict set new_nets $net_name 1
+        }
+    }
+}
 set position {}
 for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $new_cells {
         set xs {}
         set ys {}
+        set drivers [start_drivers $inst]
+        if {[llength $drivers]} {
+            foreach point $drivers {
+                lassign $point x y
+                lappend xs $x
+                lappend ys $y
+            }
+            dict set position [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                                                    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -94,6 +138,127 @@ for {set pass 0} {$pass < 8} {incr pass} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Legalization in windows of fill
+# ----------------------------------------------------------------------------
+# The start layout has fill on every free site. Fill is removed only in a
+# window around each new cell, and the new cells are legalized with every
+# start cell locked.
+# A window that holds too little room for its cells, so that a cell would
+# land more than 12 um from its start point, is widened. A start point can
+# lie on a macro or in a packed region.
+proc lock_others {movable state} {
+    set names {}
+    foreach inst $movable { dict set names [$inst getName] 1 }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names [$inst getName]]} continue
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} { $inst setPlacementStatus $state }
+    }
+}
+
+proc legalize {cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set windows [lmap inst $cells { dict get $::position [$inst getName] }]
+    set removed 0
+    foreach width {3.0 6.0 12.0 24.0} {
+        set window_x [expr {int($width * $dbu)}]
+        set window_y [expr {int($width / 3 * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {![string match FILLER* [[$inst getMaster] getName]]} continue
+            set box [$inst getBBox]
+            foreach point $windows {
+                lassign $point x y
+                if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x &&
+                    [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
+                    odb::dbInst_destroy $inst
+                    incr removed
+                    break
+                }
+            }
+        }
+        foreach inst $cells {
+            lassign [dict get $::position [$inst getName]] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        lock_others $cells LOCKED
+        set failed [catch {detailed_placement} message]
+        lock_others $cells PLACED
+        set moved 0
+        foreach inst $cells {
+            lassign [dict get $::position [$inst getName]] x y
+            lassign [$inst getLocation] lx ly
+            set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
+        }
+        puts [format "eco: %d cells placed, %d fill cells removed in windows of +-%.1f um, at most %.1f um away" \
+            [llength $cells] $removed $width [expr {$moved / double($dbu)}]]
+        if {!$failed && ($moved <= 12 * $dbu || $width == 24.0)} return
+    }
+    error "eco: new cells cannot be legalized"
+}
+
+# The cells that tap start nets go first, each into the run of fill
+# nearest to the drivers of what it reads. The legalizer would keep them
+# off sites under the start layout's wires, and the detailed router clears
+# the few wires that cross their pins.
+proc place_in_fill {inst point {reach 4}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $point px py
+    set width [[$inst getMaster] getWidth]
+    set fills {}
+    foreach fill [$block getInsts] {
+        if {![string match FILLER* [[$fill getMaster] getName]]} continue
+        set box [$fill getBBox]
+        if {abs([$box yMin] - $py) > $reach * $dbu || abs([$box xMin] - $px) > 2 * $reach * $dbu} continue
+        dict lappend fills [$box yMin] [list [$box xMin] [$box xMax] $fill]
+    }
+
+    # Runs of abutting fill cells in each row
+    set best ""
+    set best_distance inf
+    dict for {y cells} $fills {
+        set runs {}
+        set run {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            if {[llength $run] && [lindex $run end 1] != [lindex $cell 0]} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $cell
+        }
+        lappend runs $run
+        foreach run $runs {
+            foreach cell $run {
+                set x0 [lindex $cell 0]
+                if {$x0 + $width > [lindex $run end 1]} break
+                set distance [expr {abs($x0 + $width / 2 - $px) + abs($y - $py)}]
+                if {$distance < $best_distance} {
+                    set members [lmap other $run {
+                        expr {[lindex $other 1] > $x0 && [lindex $other 0] < $x0 + $width ? [lindex $other 2] : [continue]}
+                    }]
+                    set best [list $x0 $y $members [[lindex $cell 2] getOrient]]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq "" && $reach < 32} { return [place_in_fill $inst $point [expr {2 * $reach}]] }
+    if {$best eq ""} { error "eco: no fill near [$inst getName]" }
+    lassign $best x y members orient
+    foreach fill $members { odb::dbInst_destroy $fill }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s placed in fill %.2f um from its drivers" [$inst getName] [expr {$best_distance / double($dbu)}]]
+}
+
+set tap_cells [lmap inst $new_cells { expr {[llength [start_drivers $inst]] ? $inst : [continue]} }]
+set other_cells [lmap inst $new_cells { expr {[llength [start_drivers $inst]] ? [continue] : $inst} }]
+foreach inst $tap_cells { place_in_fill $inst [dict get $position [$inst getName]] }
+legalize $other_cells
 
 # ----------------------------------------------------------------------------
 # Clock and scan enable of the new registers
@@ -148,7 +313,7 @@ foreach name $eco_registers {
     set inst [$block findInst $name]
     set candidates $ungated_registers
     while {1} {
-        set neighbour [nearest [dict get $position $name] $candidates]
+        set neighbour [nearest [$inst getLocation] $candidates]
         set leaf_name [[[$neighbour findITerm CLK] getNet] getName]
         if {![dict exists $leaf_share $leaf_name] || [dict get $leaf_share $leaf_name] < 4} break
         set candidates [lsearch -all -inline -not -exact $candidates $neighbour]
@@ -171,9 +336,9 @@ foreach name $eco_registers {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Each new register goes between two clk registers of the chain link
-# nearest to it, at most ceil(new / chains) to a chain, so the chains stay
-# balanced and no clock crossing is added.
+# Each new register goes between two clk registers of the chain link that
+# it lengthens least, at most one more than an even share to a chain, so
+# the chains stay balanced and no clock crossing is added.
 proc chain_links {} {
     set links {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -203,7 +368,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set chain_count [dict size $chain_length]
-set quota [expr {int(ceil([llength $eco_registers] / double($chain_count)))}]
+set quota [expr {int(ceil([llength $eco_registers] / double($chain_count))) + 1}]
 
 set links {}
 foreach link [chain_links] {
@@ -215,10 +380,29 @@ foreach link [chain_links] {
     if {$from_root eq "clk" && $to_root eq "clk"} { lappend links $link }
 }
 
+# A hop longer than 10 um goes through a buffer beside the register that
+# drives it, so that the long scan wire doesn't load a functional output.
+set scan_buffers {}
+proc scan_hop {from to net} {
+    lassign [$from getLocation] fx fy
+    lassign [$to getLocation] tx ty
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($fx - $tx) + abs($fy - $ty) <= 10 * $dbu} { return $net }
+    set index [expr {[llength $::scan_buffers] + 1}]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco1_scan_buffer_$index]
+    set output [odb::dbNet_create [ord::get_db_block] eco1_scan_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set ::position [$buffer getName] [list $fx $fy]
+    dict set ::touched_nets [$output getName] 1
+    lappend ::scan_buffers $buffer
+    return $output
+}
+
 set taken {}
 foreach name $eco_registers {
     set inst [$block findInst $name]
-    lassign [dict get $position $name] x y
+    lassign [$inst getLocation] x y
     set best ""
     set best_distance inf
     foreach link $links {
@@ -227,7 +411,8 @@ foreach name $eco_registers {
         if {[dict exists $taken $chain] && [dict get $taken $chain] >= $quota} continue
         lassign [$from getLocation] fx fy
         lassign [$to getLocation] tx ty
-        set distance [expr {abs($fx - $x) + abs($fy - $y) + abs($tx - $x) + abs($ty - $y)}]
+        set distance [expr {abs($fx - $x) + abs($fy - $y) + abs($tx - $x) + abs($ty - $y)
+                            - abs($tx - $fx) - abs($ty - $fy)}]
         if {$distance < $best_distance} {
             set best $link
             set best_distance $distance
@@ -238,69 +423,19 @@ foreach name $eco_registers {
     dict incr taken $chain
     dict set chain_of [string map {\\ ""} $name] $chain
     set si_net [[$to findITerm SI] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
     [$to findITerm SI] disconnect
-    [$inst findITerm SI] connect $si_net
-    [$to findITerm SI] connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect [scan_hop $from $inst $si_net]
+    [$to findITerm SI] connect [scan_hop $inst $to $qn_net]
     dict set touched_nets [$si_net getName] 1
-    dict set touched_nets [[[$inst findITerm QN] getNet] getName] 1
+    dict set touched_nets [$qn_net getName] 1
     set links [lsearch -all -inline -not -exact $links $best]
     lappend links [list $from $inst] [list $inst $to]
-    puts "eco: $name stitched into chain $chain between [$from getName] and [$to getName]"
+    puts [format "eco: %s stitched into chain %d between %s and %s, %.1f um more scan wire" $name $chain [$from getName] [$to getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# ----------------------------------------------------------------------------
-# Legalization in windows of fill
-# ----------------------------------------------------------------------------
-# The start layout has fill on every free site. Fill is removed only in a
-# window around each new cell, and the new cells are legalized with every
-# start cell locked.
-# A window that holds too little room for its cells, so that a cell would
-# land more than 12 um from its start point, is widened. A start point can
-# lie on a macro or in a packed region.
-proc lock_start_cells {state} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::is_new [$inst getName]]} continue
-        if {[$inst getPlacementStatus] in {PLACED LOCKED}} { $inst setPlacementStatus $state }
-    }
-}
-
-set windows [lmap inst $new_cells { dict get $position [$inst getName] }]
-set removed 0
-foreach width {3.0 6.0 12.0 24.0} {
-    set window_x [expr {int($width * $dbu)}]
-    set window_y [expr {int($width / 3 * $dbu)}]
-    foreach inst [$block getInsts] {
-        if {![string match FILLER* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        foreach point $windows {
-            lassign $point x y
-            if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x &&
-                [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    foreach inst $new_cells {
-        lassign [dict get $position [$inst getName]] x y
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    lock_start_cells LOCKED
-    set failed [catch {detailed_placement} message]
-    lock_start_cells PLACED
-    set moved 0
-    foreach inst $new_cells {
-        lassign [dict get $position [$inst getName]] x y
-        lassign [$inst getLocation] lx ly
-        set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
-    }
-    puts [format "eco: %d fill cells removed in windows of +-%.1f um, cells placed at most %.1f um away" \
-        $removed $width [expr {$moved / double($dbu)}]]
-    if {!$failed && $moved <= 12 * $dbu} break
-    if {$width == 24.0} { error "eco: new cells cannot be legalized near their start points" }
-}
+if {[llength $scan_buffers]} { legalize $scan_buffers }
+puts "eco: [llength $scan_buffers] scan buffers on long hops"
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets

@@ -32,6 +32,8 @@ from eco_netlist import Netlist, Signatures, bit_name, read_functions, register_
 parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
 parser.add_argument('--start', required=True, help='routed netlist of the start layout')
 parser.add_argument('--patched', required=True, help='netlist synthesized from the patched RTL')
+parser.add_argument('--structure', help='netlist of the same RTL whose gates the new logic copies '
+                    '(default: the patched netlist)')
 parser.add_argument('--spec', required=True, help='JSON: OR terms, hints, cell choices')
 parser.add_argument('--lib', action='append', required=True, help='Liberty with cell functions')
 parser.add_argument('--width', type=int, default=16384, help='patterns per signature')
@@ -54,7 +56,13 @@ start = Netlist(arguments.start)
 start.set_drivers(functions)
 patched = Netlist(arguments.patched)
 patched.set_drivers(functions)
-note(f'start netlist: {len(start.instances)} instances; patched netlist: {len(patched.instances)}')
+if arguments.structure:
+    structure = Netlist(arguments.structure)
+    structure.set_drivers(functions)
+else:
+    structure = patched
+note(f'start netlist: {len(start.instances)} instances; patched netlist: {len(patched.instances)}; '
+     f'new logic copied from {arguments.structure or arguments.patched}')
 
 
 def registers(netlist):
@@ -106,6 +114,15 @@ for net in start.driver:
     start_values.value(net)
 for net in patched.driver:
     patched_values.value(net)
+structure_values = patched_values
+if structure is not patched:
+    structure_values = HintedSignatures(structure, functions, arguments.width, fixed)
+    for net in structure.driver:
+        structure_values.value(net)
+structure_registers = registers(structure)
+zeroed = HintedSignatures(structure, functions, arguments.width, fixed,
+                          forced={'reg:' + key: 0 for key in new_registers})
+depends_on_new = {net for net in structure.driver if zeroed.value(net) != structure_values.value(net)}
 mask = start_values.mask
 
 by_value = {}
@@ -195,6 +212,51 @@ def register_output(key):
     return output_names[key]
 
 
+# A function of old nets only, such as a saturation flag, is first sought
+# as an AND (or NAND) of a few start nets, so that the copy taps those nets
+# and not the inside of the logic that made them. The nets are picked
+# greedily among those whose value covers the function, each time the one
+# that leaves the fewest patterns.
+MOST_NETS = 5
+and_cells = {2: 'AND2x2_ASAP7_75t_L', 3: 'AND3x1_ASAP7_75t_L', 4: 'AND4x1_ASAP7_75t_L', 5: 'AND5x1_ASAP7_75t_L'}
+nand_cells = {2: 'NAND2x1_ASAP7_75t_L', 3: 'NAND3x1_ASAP7_75t_L'}
+start_list = [(net, value) for value, nets in by_value.items()
+              for net in [min(nets, key=lambda name: len(start.loads.get(name, [])))]]
+
+
+def two_net_gate(net, value):
+    if net in depends_on_new:
+        return None
+    for target in (value, ~value & mask):
+        chosen = and_of_start_nets(target)
+        if not chosen:
+            continue
+        output = new_name('net')
+        if target == value and len(chosen) in and_cells:
+            add_cell(and_cells[len(chosen)], dict(zip('ABCDE', chosen), Y=output))
+        elif target != value and len(chosen) in nand_cells:
+            add_cell(nand_cells[len(chosen)], dict(zip('ABC', chosen), Y=output))
+        else:
+            continue
+        note(f'{net}: {"AND" if target == value else "NAND"} of start nets {", ".join(chosen)}')
+        return output
+    return None
+
+
+def and_of_start_nets(target):
+    covers = [(candidate, candidate_value) for candidate, candidate_value in start_list
+              if target & ~candidate_value == 0 and candidate_value != target]
+    chosen, current = [], mask
+    while covers and current != target and len(chosen) < MOST_NETS:
+        candidate, candidate_value = min(covers, key=lambda item: ((current & item[1]).bit_count(),
+                                                                   len(start.loads.get(item[0], []))))
+        if current & candidate_value == current:
+            return None
+        chosen.append(candidate)
+        current &= candidate_value
+    return chosen if current == target and len(chosen) >= 2 else None
+
+
 def realize(net):
     """A net of the start layout, or a new one, with the function of the
     patched netlist's net."""
@@ -206,10 +268,10 @@ def realize(net):
         if current in realized:
             stack.pop()
             continue
-        value = patched_values.value(current)
-        driver = patched.driver.get(current)
+        value = structure_values.value(current)
+        driver = structure.driver.get(current)
         if driver:
-            cell, pins = patched.instances[driver[0]]
+            cell, pins = structure.instances[driver[0]]
         if driver and cell.startswith(('DFF', 'SDF')) and register_key(driver[0]) in new_registers:
             if driver[1] != 'QN':
                 sys.exit(f'eco_map: register {driver[0]} is read at {driver[1]}')
@@ -225,6 +287,11 @@ def realize(net):
             output = new_name('net')
             add_cell(tie, {'H' if value else 'L': output})
             realized[current] = output
+            stack.pop()
+            continue
+        pair = two_net_gate(current, value)
+        if pair:
+            realized[current] = pair
             stack.pop()
             continue
         if not driver or driver and not (cell in functions):
@@ -449,7 +516,7 @@ for term in spec['or_terms']:
 # ----------------------------------------------------------------------------
 for key in new_registers:
     instance = patched_registers[key]
-    cell, pins = patched.instances[instance]
+    cell, pins = structure.instances[structure_registers[key]]
     data = realize(pins['D'])
     clock = pins['CLK']
     add_cell(spec['scan_flop'], {'D': data, 'CLK': clock, 'QN': register_output(key)}, name=instance)
@@ -460,7 +527,7 @@ for key in changed:
     if key[0] != 'reg':
         sys.exit(f'eco_map: {key} changed, and the spec has no term for it')
     instance = start_registers[key[1]]
-    rewired.append((instance, 'D', realize(patched_sinks[key])))
+    rewired.append((instance, 'D', realize(structure.instances[structure_registers[key[1]]][1]['D'])))
     note(f'{key[1]}: fan-in copied')
 
 note(f'cells added: {len(cells)} ({sum(1 for c in cells if c[1].startswith("SDF"))} registers), '
