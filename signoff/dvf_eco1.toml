@@ -3,12 +3,66 @@ design  = "design_eco1.json"
 name    = "dvf_eco1"
 
 # Release 1.1 is an ECO on the routed layout of release 1.0. make eco-sources
-# writes the patched RTL and bench, and make eco builds the layout.
+# writes the patched RTL and bench, and make eco1 builds the layout.
 [vars]
 build = "build/dvf_eco1"
 start = "build/dvf"
 
+# The reference for equivalence is the patched RTL, synthesized with the
+# settings of release 1.0.
 [files]
 synth = "$build/1_synth.v"
 def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "$start/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+# The 39 new registers are the only new clock sinks. Each joins an ungated
+# clk leaf, as in the resynthesized netlist, where all of them are clocked
+# by the clk port itself, the counter through an enable on its data.
+except = ["g_bank[*].u_bank.c_sat$_SDFF_PP0_", "u_counters.sat_step_q[*]$_SDFF_PP0_",
+          "u_counters.sats_q[*]$_SDFFE_PP0P_"]
+reason = "the saturation flags, the step and the counter of SAT_COUNT are new clk registers"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+# Derived in the design plan, section 12.4, from the estimate of 190 cells
+# and about 340 nets.
+[[goal]]
+figure = "cells_added"
+max    = 380
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# The abstract is that of release 1.0. make eco-release-views copies the
+# 1.1 timing views, func and shift, from the build folder.
+[[rebuilt]]
+committed = "views/dvf.lef"
+built     = "$build/dvf.lef"
+
+[[rebuilt]]
+committed = "views/dvf_1_1_ss.lib"
+built     = "$build/dvf_ss.lib"
+
+[[rebuilt]]
+committed = "views/dvf_1_1_ff.lib"
+built     = "$build/dvf_ff.lib"
+
+[[rebuilt]]
+committed = "views/dvf_1_1_shift_ss.lib"
+built     = "$build/dvf_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/dvf_1_1_shift_ff.lib"
+built     = "$build/dvf_shift_ff.lib"
