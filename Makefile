@@ -125,7 +125,9 @@ bench:
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_bench
 
-ci: model bench ci-flow
+# The 1.1 bench runs beside the 1.0 bench and the flow, to keep CI short.
+ci: model
+	$(MAKE) -j3 --output-sync=target bench eco-bench ci-flow
 
 # The whole sign-off of release 1.0 and the project's own checks, then the
 # ECO of release 1.1 on that layout, its sign-off and the same checks. Each

@@ -29,6 +29,12 @@ $(ECO_SRC)/sources.done: $(ECO_SRC)/sources.inputs
 	@echo "== eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 	@cp $< $@
 
+# The 1.1 bench on the patched copy, for CI.
+.PHONY: eco-bench
+eco-bench: eco-sources
+	$(SIGNOFF_TOOL) run signoff/dvf_eco1.toml -D build=$(ECO_BUILD) --only lock,design,bench \
+	  --out $(ECO_BUILD)/signoff_bench
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------

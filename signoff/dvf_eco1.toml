@@ -66,3 +66,25 @@ built     = "$build/dvf_shift_ss.lib"
 [[rebuilt]]
 committed = "views/dvf_1_1_shift_ff.lib"
 built     = "$build/dvf_shift_ff.lib"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# One byte more at the end of the start DEF must stop the ECO before it
+# starts. The finish stamp is taken as made, so that make reads the start
+# files alone.
+[[fault]]
+name    = "start_layout_changed"
+needs   = ["$start/6_final.def", "$start/6_final.v"]
+build   = "sed -i '$ s/$/ /' $start/6_final.def"
+command = "make eco-start ECO_START=$start -o $start/finish.done"
+says    = "the start layout differs from release 1.0"
+
+# A saturation flag that holds its value while the bank idles adds one a
+# cycle after the last saturated vote. The bench build of the patched copy
+# takes about ten minutes, so the catch is left to the release run.
+[[fault]]
+patch   = "tests/faults/eco1_sat_held_idle.patch"
+build   = "make eco-sources"
+fails   = "bench:run/test=enable_gap,restart,idle_window,saturation"
+release = true
