@@ -320,11 +320,11 @@ covering check marked planned has not been run on the ECO layout yet.
        0x05C and would not see it.
      - serious
      - Each new clock sink joins a leaf with the same gating as in the
-       resynthesized netlist. The saturation and step flops go on
-       ungated leaves, and the counter flops behind a gate of their own,
-       enabled by a nonzero step. The new
-       bench run ``saturation`` runs on the ECO netlist as well as on
-       the patched RTL.
+       resynthesized netlist. There every new register is clocked by
+       ``clk`` without a gate, the counter's enable being on its data as
+       for the other counters, so all 39 go on ungated ``clk`` leaves.
+       The new bench run ``saturation`` runs on the ECO netlist as well
+       as on the patched RTL.
      - Planned. Bench run ``test=saturation`` on the patched RTL and on
        the ECO netlist, and the clock-tree item of sign-off's comparison
        with the start layout, with the added sinks listed.

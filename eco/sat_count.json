@@ -1,6 +1,6 @@
 {
   "prefix": "eco1_",
-  "held_inputs": ["scan_en", "scan_mode"],
+  "held_inputs": ["scan_en"],
   "unjudged_outputs": ["scan_out*"],
   "scan_flop": "SDFHx1_ASAP7_75t_L",
   "hints": [

@@ -41,12 +41,13 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_cou
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The margins of the second 1.0 round, 11 ps of hold and 5 ps of setup.
-# The start layout already meets them, so only ends that miss them are
-# repaired, with no padding of ends that meet hold, no cell moves and no
-# change of the clock trees. The repair calls stand in the hooks that
-# ECO_HOOKS names.
-set hold_margin  11
+# The margins of the first 1.0 round, 13 ps of hold and 5 ps of setup,
+# which cover the difference between this extraction and sign-off's. The
+# new clock sinks move their leaves' latency by a few ps, so start paths
+# may need repair too. Only ends under the margin are repaired, with no
+# padding of ends that meet it, no cell moves and no change of the clock
+# trees. The repair calls stand in the hooks that ECO_HOOKS names.
+set hold_margin  13
 set setup_margin 5
 
 proc net_shapes {} {
@@ -81,6 +82,9 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
+# New nets only can break the slew, load or fanout limits, such as the
+# word decode that drives the 32 read data bits.
+repair_design
 source $::env(ECO_HOOKS)
 if {[worst_slack min ff] < $hold_margin || [worst_slack min ss] < $hold_margin} {
     eco_repair_hold $hold_margin $setup_margin
@@ -88,6 +92,16 @@ if {[worst_slack min ff] < $hold_margin || [worst_slack min ss] < $hold_margin} 
 if {[worst_slack max ss] < $setup_margin} {
     eco_repair_setup $setup_margin
 }
+
+# The new read paths from clk to ctl_clk are two gates long, and sign-off
+# read them about 2 ps lower than these copies. The ECO's own nets are
+# therefore held to a margin 2 ps higher, with every start net untouched.
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets eco1_*]
+if {[worst_slack min ff] < $hold_margin + 2} {
+    eco_repair_hold [expr {$hold_margin + 2}] $setup_margin
+}
+unset_dont_touch [get_nets *]
 detailed_placement
 foreach inst $fixed_cells { $inst setPlacementStatus PLACED }
 

@@ -112,6 +112,18 @@ bench ``corner``, two-bank list     the case's expected list of the           ``
                                     two-bank event with the first count       expected ... count 17``,
                                     raised by one                             ``FIGURE two_bank_list_exact 0``,
                                                                               ``BENCH FAIL``
+``make eco-start``                  the release 1.0 DEF with one byte added   ``eco: the start layout differs from
+                                    at its end                                release 1.0``, exit 1
+``eco_map.py``, final check         reference netlist synthesized from RTL    ``check: 9785 sinks compared, 4 differ``,
+                                    whose flag counts at 254, new logic       ``eco_map: the changed netlist differs
+                                    copied from the correct RTL               from the patched netlist``, exit 1
+bench ``saturation``, at 254        1.1 RTL whose flag is set by a vote on    ``event 0: SAT_COUNT 64 once the event is
+                                    254 (fault ``eco1_sat_at_254``)           out, expected 352``, ``BENCH FAIL``
+bench ``saturation``, flag held     1.1 RTL whose flag loads only with a      ``event 0: SAT_COUNT 2559 after 300 idle
+                                    vote (fault ``eco1_sat_held_idle``)       cycles, 352 at the end of the event``,
+                                                                              ``BENCH FAIL``
+model, ``SAT_COUNT`` tests          expectations that count at 254, clear     ``AssertionError``, required by the
+                                    on a control reset or never wrap          model tests' wrong-value cases
 ==================================  ========================================  =============================================
 
 The ECO stage stops on a routing violation after its detailed route. That
