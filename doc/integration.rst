@@ -435,30 +435,32 @@ floorplan, its power grid over the block and its bus routes on the
 reserved tracks.
 
 The timing views are new. The ``func`` views are written again from the
-ECO layout, because the read data path and the clock trees gain cells.
-Views of the ``shift`` mode are added at SS and FF, which release 1.0
-did not have (section 10). All four are written by ``make eco-views``,
-one session for each corner and mode, in the same way as the release 1.0
-views (section 2.3). SS is written from the max bus copy and FF from the
-min copy, each with its mode's SDC less its ``set_driving_cell`` lines.
-The views are listed below.
+ECO layout, by the same rule as the release 1.0 views (section 2.3),
+because the read data path and the clock trees gain cells. Views of the
+``shift`` mode are added at SS and FF, which release 1.0 did not have
+(section 10), written by ``make eco-views``. Each view has a session of
+its own. SS is written from the max bus copy and FF from the min copy,
+each with its mode's SDC less its ``set_driving_cell`` lines. ``make
+eco-release-views`` copies the four views to ``views/`` beside those of
+release 1.0, and the release 1.1 sign-off compares them with every
+rebuild. The views are listed below.
 
-=========  =======================  ==============================================
-View       File                     Content
-=========  =======================  ==============================================
-Liberty    ``dvf_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
-Liberty    ``dvf_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
-Liberty    ``dvf_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
-Liberty    ``dvf_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
-=========  =======================  ==============================================
+=========  ===========================  ==========================================
+View       File                         Content
+=========  ===========================  ==========================================
+LEF        ``dvf.lef``                  abstract of release 1.0, unchanged
+Liberty    ``dvf_1_1_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_1_1_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
+Liberty    ``dvf_1_1_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_1_1_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+=========  ===========================  ==========================================
 
 The ``shift`` views model the block with both clocks at 5 ns and
 ``scan_en`` and ``scan_mode`` at 1. Each ``scan_in`` pin has a setup and
 a hold arc to the clock of the first flop of its chain, ``clk`` or
 ``ctl_clk``, and each ``scan_out`` pin a clock-to-output arc from the
-clock of the last. In views written from the release 1.0 layout these
-arcs equal those of the ``func`` views, because each scan pin meets the
-same flop in both modes. The views differ from the ``func`` views in two
+clock of the last. In the committed views these arcs equal those of the
+``func`` views, because each scan pin meets the same flop in both modes. The views differ from the ``func`` views in two
 ways:
 
 - The reset synchronizers are bypassed, so ``rst_n`` and ``ctl_rst_n``

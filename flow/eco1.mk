@@ -161,3 +161,12 @@ eco-checks: eco-sources
 	$(ECO_LATER) -o $(ECO_BUILD)/eco_2.done -k backend-checks scan-flush || status=1; \
 	$(MAKE) four-state RTL_DIR=$(ECO_SRC)/rtl CHECKS_DIR=$(ECO_BUILD)/checks_four_state || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's cells
+# ----------------------------------------------------------------------------
+.PHONY: eco-figure
+eco-figure:
+	$(PYTHON) scripts/eco_figure.py --start $(ECO_START)/6_final.def --final $(ECO_BUILD)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --source "layout of commit $(LAYOUT_COMMIT)" \
+	  --out doc/eco_cells.png

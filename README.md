@@ -13,6 +13,13 @@ threshold and the counters.
 
 ![Routed layout](doc/layout.png)
 
+Release 1.1 adds one read-only counter, `SAT_COUNT` at 0x05C, which
+counts the votes on bins that already held 255. It is built as a
+functional ECO on the routed layout of release 1.0, so the chip keeps the
+1.0 abstract, pins and floorplan; the RTL change is the patch in `eco/`,
+which make applies to a copy, and the frozen 1.0 sources still build the
+1.0 layout bit for bit.
+
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, formats and rules) and [doc/plan.rst](doc/plan.rst) (units,
 clocking, resets, budgets and floorplan). The findings of both design
