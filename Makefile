@@ -114,7 +114,7 @@ ci-flow: place check image equiv early
 # ----------------------------------------------------------------------------
 # Model, bench and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: model bench ci signoff
+.PHONY: model bench ci signoff signoff-eco1
 
 model:
 	python3 -m pytest model -q -p no:cacheprovider
@@ -137,6 +137,12 @@ signoff: backend
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
 	$(MAKE) -k backend-checks four-state scan-flush || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+# The release 1.1 half alone, on a finished release 1.0 build.
+signoff-eco1:
+	@status=0; \
 	if $(MAKE) eco1 ECO_START=$(BUILD); then \
 	  $(SIGNOFF_TOOL) run signoff/dvf_eco1.toml -D build=$(ECO_BUILD) -D start=$(BUILD) \
 	    --out $(ECO_BUILD)/signoff --record || status=1; \

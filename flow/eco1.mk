@@ -80,23 +80,23 @@ ECO_MAP_RUN = $(PYTHON) scripts/eco_map.py --start $(ECO_START)/6_final.v --patc
               --spec eco/sat_count.json $(addprefix --lib ,$(ECO_LIBS)) --tcl $(ECO_BUILD)/eco_change.tcl \
               --report $(ECO_BUILD)/reports/eco_map.rpt
 
-$(ECO_BUILD)/map.inputs: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/map.inputs: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/map.inputs: eco-start eco-synth eco-structure FORCE
 	$(call inputs,$(ECO_START)/6_final.v $(ECO_BUILD)/1_synth.v $(ECO_STRUCTURE)/1_synth.v eco/sat_count.json scripts/eco_map.py scripts/eco_netlist.py,$(ECO_MAP_RUN))
 
-$(ECO_BUILD)/map.done: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/map.done: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/map.done: $(ECO_BUILD)/map.inputs
 	$(call step,eco_map,$(ECO_MAP_RUN))
 
 # The change enters as the first repair round's result, so the 1.0 rules
 # extract it with the chip's buses. The ECO's own repair round follows,
 # then the 1.0 rules again for the final files, views and GDS.
-$(ECO_BUILD)/eco_apply.inputs: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/eco_apply.inputs: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/eco_apply.inputs: $(ECO_BUILD)/map.done FORCE
 	$(call inputs,$(ECO_START)/6_final.odb $(ECO_START)/scan_chains.txt $(ECO_BUILD)/eco_change.tcl \
 	  $(SDC_FUNC) $(FLOW_BASE) flow/eco1_apply.tcl tools/tools.mk,$(PNR_RUN))
 
-$(ECO_BUILD)/eco_apply.done: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/eco_apply.done: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/eco_apply.done: $(ECO_BUILD)/eco_apply.inputs
 	$(call step,eco_apply,$(FLOW_ENV) ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_BUILD)/eco_change.tcl \
 	  $(PNR_RUN) flow/eco1_apply.tcl)
@@ -104,13 +104,13 @@ $(ECO_BUILD)/eco_apply.done: $(ECO_BUILD)/eco_apply.inputs
 
 ECO_LATER := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco_1.done
 
-$(ECO_BUILD)/eco_repair.inputs: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/eco_repair.inputs: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/eco_repair.inputs: $(ECO_BUILD)/eco_apply.done FORCE
 	$(ECO_LATER) $(ECO_BUILD)/eco_1_bus_spef.done
 	$(call inputs,$(ECO_BUILD)/5_eco_1.odb $(ECO_BUILD)/5_eco_1_bus_max.spef $(ECO_BUILD)/5_eco_1_bus_min.spef \
 	  $(SDC_FUNC) $(FLOW_BASE) flow/eco1_repair.tcl $(ECO_HOOKS) tools/tools.mk,$(PNR_RUN))
 
-$(ECO_BUILD)/eco_repair.done: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/eco_repair.done: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/eco_repair.done: $(ECO_BUILD)/eco_repair.inputs
 	$(call step,eco_repair,$(FLOW_ENV) ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/eco1_repair.tcl)
 	@cp $@ $(ECO_BUILD)/eco_2.done
@@ -133,11 +133,11 @@ ECO_VIEW_INPUTS := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_bus_max.spef $(
 .PHONY: eco-views eco-release-views
 eco-views: $(ECO_BUILD)/shift_views.done
 
-$(ECO_BUILD)/shift_views.inputs: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/shift_views.inputs: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/shift_views.inputs: FORCE
 	$(call inputs,$(ECO_VIEW_INPUTS) $(SDC_SHIFT) $(FLOW_BASE) flow/timing_views.tcl tools/tools.mk,$(PNR_RUN))
 
-$(ECO_BUILD)/shift_views.done: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/shift_views.done: private BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/shift_views.done: $(ECO_BUILD)/shift_views.inputs
 	$(call step,shift_views,for corner in ss ff; do \
 	  $(FLOW_ENV) VIEW_MODE=shift VIEW_CORNER=$$corner $(PNR_RUN) flow/timing_views.tcl || exit 1; done)
