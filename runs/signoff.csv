@@ -19,3 +19,23 @@ dvf,setup_slack_ns,0.042914
 dvf,synth_cells,39084
 dvf,timed_endpoints,33760
 dvf,wire_length_um,296123
+dvf_eco1,bench_event_cycles,455
+dvf_eco1,bench_fill_cycles,492
+dvf_eco1,bench_fill_cycles_mean,451.3
+dvf_eco1,bench_fill_cycles_min,416
+dvf_eco1,bench_fill_events,24
+dvf_eco1,bench_two_bank_fill_cycles,776
+dvf_eco1,bench_two_bank_list_exact,1
+dvf_eco1,cell_area_um2,7307.31
+dvf_eco1,core_area_um2,14808.6
+dvf_eco1,die_area_um2,16124.3
+dvf_eco1,excepted_endpoints,5854
+dvf_eco1,exceptions,10
+dvf_eco1,hold_slack_ns,0.011867
+dvf_eco1,max_delays_ns,2.9
+dvf_eco1,period_ns,0.8928
+dvf_eco1,power_mw,34.4997
+dvf_eco1,setup_slack_ns,0.042904
+dvf_eco1,synth_cells,39285
+dvf_eco1,timed_endpoints,33916
+dvf_eco1,wire_length_um,301526
