@@ -265,8 +265,8 @@ Review of the release 1.1 plan
 Release 1.1 adds the read-only counter ``SAT_COUNT`` as a functional ECO
 on the routed layout of release 1.0 (*KLODZKO-DVF displaced-vertex
 finder: design plan*, section 12). Its plan was reviewed in the same way
-before the ECO was built, and the five findings below were kept. A
-covering check marked planned has not been run on the ECO layout yet.
+before the ECO was built, and the five findings below were kept. Each
+covering run is run 8 of the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +294,11 @@ covering check marked planned has not been run on the ECO layout yet.
        increment, or the byte select's output. Each read data bit gains
        one OR with its ``SAT_COUNT`` bit under the decode of word 0x17,
        which is exact because that word reads 0 in release 1.0.
-     - Planned. The release 1.1 sign-off goals on cells added and nets
-       rerouted (plan, section 12.4), equivalence of the ECO netlist
-       with the resynthesized patched RTL, and the update-loop report
-       on the ECO layout.
+     - Run 8: the release 1.1 sign-off's goals, 333 cells added (at
+       most 380) and 471 nets rerouted (at most 1,000), equivalence of
+       the ECO netlist with the resynthesized patched RTL, and ``make
+       report-update-loop`` on the ECO layout, worst +127.5 ps at SS
+       against +132.3 ps in release 1.0.
    * - E2
      - Every free site of the final release 1.0 database holds a filler
        or decap cell. With every start cell locked, legalization finds
@@ -308,9 +309,9 @@ covering check marked planned has not been run on the ECO layout yet.
        legalization and laid again after the ECO route. Sign-off's
        comparison with the start layout exempts filler and decap
        cells.
-     - Planned. Legalization and the placement check in the ECO stage,
-       and sign-off's comparison with the start layout and its
-       placement check on the ECO layout.
+     - Run 8: the ECO stage's legalization and placement check, and
+       the release 1.1 sign-off's ``frozen`` (no start cell moved,
+       removed or resized) and ``placement`` checks.
    * - E3
      - A new saturation flop joined to the nearest clock leaf can sit
        behind a clock gate enabled by ``b_valid``. It captures 1 on a
@@ -325,9 +326,11 @@ covering check marked planned has not been run on the ECO layout yet.
        for the other counters, so all 39 go on ungated ``clk`` leaves.
        The new bench run ``saturation`` runs on the ECO netlist as well
        as on the patched RTL.
-     - Planned. Bench run ``test=saturation`` on the patched RTL and on
-       the ECO netlist, and the clock-tree item of sign-off's comparison
-       with the start layout, with the added sinks listed.
+     - Run 8: the bench entry with ``test=saturation`` on the patched
+       RTL and, in ``gatesim``, on the ECO netlist, and the
+       ``clock_tree`` item of ``frozen`` with the 39 added sinks listed.
+       A flag that holds over idle cycles is a planted fault of the
+       release run.
    * - E4
      - The counter flops are ``clk`` registers placed among the
        ``ctl_clk`` registers at the south-west. Stitched into the
@@ -338,8 +341,9 @@ covering check marked planned has not been run on the ECO layout yet.
      - moderate
      - Each new flop is stitched into the nearest chain of its own
        clock, and the chains are kept balanced.
-     - Planned. Scan flush through every chain of the ECO netlist, and
-       ``shift``-mode hold in the release 1.1 sign-off.
+     - Run 8: ``make scan-flush`` through all 16 chains of the ECO
+       netlist (478 to 483 flops), and ``shift``-mode hold in the
+       release 1.1 sign-off.
    * - E5
      - The committed LEF and Liberty views stay equal when a rebuild
        differs inside the block, so the ECO could start from a database
@@ -348,5 +352,7 @@ covering check marked planned has not been run on the ECO layout yet.
      - The ECO stage first compares the rebuilt release 1.0 netlist and
        DEF with digests recorded from the release 1.0 layout, and stops
        if they differ.
-     - Planned. The digest comparison, which must be seen to fail once
-       on a changed DEF.
+     - ``make eco-start`` in every ECO build, and the planted fault
+       ``start_layout_changed`` of the release 1.1 sign-off, which adds
+       one byte to the start DEF and is caught with "the start layout
+       differs from release 1.0".

@@ -473,20 +473,25 @@ not carried into the views, which time those outputs by their delays
 alone. ``scan_en`` and ``scan_mode`` have no arcs in any view, because
 each mode holds them constant.
 
-The figures of release 1.1 are given below.
+The figures of release 1.1 are given below, from run 8 of the runs
+table. The clock-to-output figures are the first entries of the rise
+tables of ``scan_out[0]`` in the committed ``shift`` views.
 
-==========================================  ===========  ======================
-Figure                                      Value        Source
-==========================================  ===========  ======================
-cells added by the ECO                      (slot)       release 1.1 sign-off
-nets rerouted by the ECO                    (slot)       release 1.1 sign-off
-setup slack, ``func`` SS                    (slot)       release 1.1 sign-off
-hold slack, FF                              (slot)       release 1.1 sign-off
-setup and hold slack, ``shift`` mode        (slot)       release 1.1 sign-off
-scan flops and chain length                 (slot)       release 1.1 layout
-LEF against release 1.0                     (slot)       release 1.1 layout
-``scan_out`` clock to output, SS and FF     (slot)       ``make eco-views``
-==========================================  ===========  ======================
+==========================================  ====================  ======================
+Figure                                      Value                 Source
+==========================================  ====================  ======================
+cells added by the ECO                      333                   release 1.1 sign-off
+nets rerouted by the ECO                    471                   release 1.1 sign-off
+setup slack, ``func`` SS                    +42.9 ps              release 1.1 sign-off
+hold slack, FF                              +11.9 ps              release 1.1 sign-off
+setup slack, ``shift`` SS                   +1,809 ps             release 1.1 sign-off
+hold slack, ``shift`` FF                    +11.9 ps              release 1.1 sign-off
+scan flops and chain length                 7,700, 478 to 483     release 1.1 layout
+``clk`` registers on the tree               5,954, 39 more        ``make report-clock-trees``
+LEF against release 1.0                     equal                 release 1.1 sign-off
+``scan_out[0]`` clock to output             386.4 ps SS,          ``make eco-views``
+                                            224.7 ps FF
+==========================================  ====================  ======================
 
 Pin list
 ========

@@ -34,6 +34,9 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
 7     f44a7fb   sign-off,        +42.9 ps    0         +11.9 ps   0         0      7,268       ``closure.rst``,
                 release                                (FF)                                    ``update_loop.rst``,
                                                                                                ``fill_time.rst``
+8     eda67e3   1.0 rebuilt,     +42.9 ps    0         +11.9 ps   0         0      7,307.3     ``eco1.rst``
+                1.1 ECO sign-                          (FF)
+                off, release
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
@@ -50,6 +53,21 @@ checks passed, among them ``lock``, ``rebuilt``, the six planted faults
 and ``record``, in 34 minutes. With the buses its setup at SS is +23.0 ps and its
 hold at FF +12.9 ps in the bus coupling check. Run 1 gives the
 synthesized area of three and five lanes.
+
+Run 8 is release 1.1. ``make signoff`` on an empty build folder in a
+clean checkout of ``d1990cc`` rebuilt release 1.0, whose netlist and DEF
+equalled the release 1.0 digests, and signed it off again: SIGNOFF PASS
+with 30 checks passed, every own check passed, and the recorded 1.0
+figures unchanged but for their last digit. It then stopped at the ECO
+build, because the ECO stages' build-folder setting reached the 1.0
+stamps behind ``make eco-start`` (fixed in ``eda67e3``). ``make
+signoff-eco1``, the release 1.1 half of ``make signoff``, then ran at
+``eda67e3`` on the same build folder: it built the ECO (333 cells added,
+471 nets rerouted), gave SIGNOFF PASS for ``signoff/dvf_eco1.toml`` with
+31 checks passed, among them ``frozen``, ``equiv``, ``rebuilt`` and the
+goals on cells and nets, wrote its figures to ``runs/signoff.csv``
+(``85c67ed``), and every own check passed on the ECO layout and the
+patched RTL, in 37 minutes. The table gives its 1.1 figures.
 
 Checks seen to fail
 ===================
