@@ -67,7 +67,13 @@ signoff-eco1``, the release 1.1 half of ``make signoff``, then ran at
 31 checks passed, among them ``frozen``, ``equiv``, ``rebuilt`` and the
 goals on cells and nets, wrote its figures to ``runs/signoff.csv``
 (``85c67ed``), and every own check passed on the ECO layout and the
-patched RTL, in 37 minutes. The table gives its 1.1 figures.
+patched RTL, in 37 minutes. The table gives its 1.1 figures. On the same
+build folder, in a clean checkout of ``85c67ed``, ``signoff run
+signoff/dvf_eco1.toml --release`` gave SIGNOFF PASS with 32 checks
+passed, among them ``lock``, ``frozen``, ``rebuilt`` (5 of 5), both
+planted faults and ``record`` (22 of 22), in 51 minutes. ``signoff run signoff/dvf.toml --release`` then gave
+SIGNOFF PASS for release 1.0 with 31 checks passed, among them its six
+planted faults and ``record`` (22 of 22), in 43 minutes.
 
 Checks seen to fail
 ===================
