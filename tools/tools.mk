@@ -29,4 +29,5 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init
 # Repair calls of the ECO of release 1.1
 ECO_HOOKS := tools/eco_hooks.tcl
 
-EARLY_RUN = $(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --early
+SIGNOFF_CONFIG ?= signoff/dvf.toml
+EARLY_RUN = $(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early
