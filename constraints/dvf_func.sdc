@@ -8,8 +8,12 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period    892.8
-set control_period 1785.6
+# The core period is set in one place for each speed grade. Releases 1.0
+# and 1.1 run clk at 892.8 ps; a faster grade's constraints set
+# core_period, and the scan ports' budget below, before they read this
+# file. ctl_clk is clk divided by two.
+set core_period    [expr {[info exists core_period] ? $core_period : 892.8}]
+set control_period [expr {2 * $core_period}]
 
 create_clock -name clk     -period $core_period    [get_ports clk]
 create_clock -name ctl_clk -period $control_period -waveform [list 0 $core_period] [get_ports ctl_clk]
@@ -81,10 +85,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports vtx_ready]
 # ----------------------------------------------------------------------------
 # Scan chain ports, clk, north edge
 # ----------------------------------------------------------------------------
-# The chains stay timed at speed, with half a period outside the block.
-set_input_delay  {*}$core_outside -max 446 [get_ports {scan_in[*]}]
+# The chains stay timed at speed, with half a period outside the block,
+# in whole ps.
+set scan_outside [expr {[info exists scan_outside] ? $scan_outside : 446}]
+set_input_delay  {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 446 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
