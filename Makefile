@@ -18,8 +18,11 @@ RTL_DIR   ?= rtl
 RTL       := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC  := constraints/dvf_func.sdc
 SDC_SHIFT := constraints/dvf_shift.sdc
-FLOW_BASE := flow/settings.tcl flow/common.tcl
-FLOW_ENV   = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(PLACE_THREADS)
+# A faster grade adds its settings file and the SDC that its own reads.
+GRADE_FILES ?=
+FLOW_BASE := flow/settings.tcl flow/common.tcl $(GRADE_FILES)
+FLOW_ENV   = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(PLACE_THREADS) \
+             GRADE_SETTINGS=$(filter flow/%,$(GRADE_FILES))
 
 .PHONY: all synth floorplan place check image equiv early ci-flow clean FORCE
 all: place
@@ -52,7 +55,7 @@ endef
 synth: $(BUILD)/synth.done
 
 $(BUILD)/synth.inputs: FORCE
-	$(call inputs,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+	$(call inputs,$(RTL) $(SDC_FUNC) $(GRADE_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
 
 $(BUILD)/synth.done: $(BUILD)/synth.inputs
 	$(call step,synth,$(SYNTH_RUN))
@@ -125,20 +128,39 @@ bench:
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_bench
 
-# The 1.1 bench runs beside the 1.0 bench and the flow, to keep CI short.
+# The 1.1 bench, and the grade's bench and flow through placement, run
+# beside the 1.0 bench and flow, to keep CI short.
 ci: model
-	$(MAKE) -j3 --output-sync=target bench eco-bench ci-flow
+	$(MAKE) -j5 --output-sync=target bench eco-bench ci-flow grade-bench grade-ci-flow
 
 # The whole sign-off of release 1.0 and the project's own checks, then the
-# ECO of release 1.1 on that layout, its sign-off and the same checks. Each
-# run records its figures in runs/signoff.csv, which later runs are compared
-# with. A failure of 1.0 is reported at the end and does not stop 1.1.
+# ECO of release 1.1 on that layout, its sign-off and the same checks, then
+# the 1.2 GHz grade's layout, its sign-off and the same checks. Each run
+# records its figures in runs/signoff.csv, which later runs are compared
+# with. The layouts of releases 1.0 and 1.1 must equal their recorded
+# digests, and make stops on a difference. A failed sign-off of one
+# release is reported at the end and does not stop the next.
 signoff: backend
+	@$(MAKE) --no-print-directory digests-1-0
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
 	$(MAKE) -k backend-checks four-state scan-flush || status=1; \
+	$(MAKE) eco1 ECO_START=$(BUILD) && $(MAKE) --no-print-directory digests-1-1 || exit 1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-1200 || status=1; \
 	exit $$status
+
+# The digests of the handed-over layouts of releases 1.0 and 1.1.
+.PHONY: digests-1-0 digests-1-1
+digests-1-0: $(BUILD)/finish.done
+	@cd $(BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 \
+	  || { echo "digests: the layout in $(BUILD) differs from release 1.0"; exit 1; }
+	@echo "== digests: $(BUILD) holds the release 1.0 layout"
+
+digests-1-1:
+	@cd $(ECO_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_1.sha256 \
+	  || { echo "digests: the layout in $(ECO_BUILD) differs from release 1.1"; exit 1; }
+	@echo "== digests: $(ECO_BUILD) holds the release 1.1 layout"
 
 # The release 1.1 half alone, on a finished release 1.0 build.
 signoff-eco1:
@@ -155,5 +177,6 @@ clean:
 
 include flow/backend.mk
 include flow/eco1.mk
+include flow/grade_1200.mk
 include flow/documents.mk
 include tools/checks.mk

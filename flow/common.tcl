@@ -37,6 +37,28 @@ proc read_constraints {sdc_file} {
     if {$failed} { return -options $options $message }
 }
 
+# A timing view reads a copy of a mode's SDC without set_driving_cell,
+# since write_timing_model counts the clock port's driving cell into every
+# arc. A file that the SDC reads from its own folder is copied in its place.
+proc copy_sdc_without_driving_cell {sdc_file copy_file} {
+    set copy [open $copy_file w]
+    copy_sdc_lines $sdc_file $copy
+    close $copy
+}
+
+proc copy_sdc_lines {sdc_file copy} {
+    set source [open $sdc_file]
+    set lines [split [read $source] \n]
+    close $source
+    foreach line $lines {
+        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+            copy_sdc_lines [file join [file dirname $sdc_file] $name] $copy
+        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+            puts $copy $line
+        }
+    }
+}
+
 # The asynchronous resets and the synchronizer inputs that they feed are
 # bounded by set_max_delay alone, and are the only endpoints allowed
 # without a port delay.

@@ -43,14 +43,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
     foreach lib $libs { read_liberty $lib }
     read_db $build_dir/6_final.odb
 
-    set source [open $::env(SDC_FILE)]
     set view_sdc $build_dir/${block_name}_views.sdc
-    set copy [open $view_sdc w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*set_driving_cell\M} $line]} { puts $copy $line }
-    }
-    close $source
-    close $copy
+    copy_sdc_without_driving_cell $::env(SDC_FILE) $view_sdc
 
     set ::clock_tree_built 1
     read_constraints $view_sdc

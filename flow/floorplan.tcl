@@ -122,7 +122,45 @@ foreach {edge pattern} $pin_groups {
 }
 set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_x0-$clock_x1
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# A faster grade keeps the pins of release 1.0: with pin_abstract set, each
+# pin is placed on the layer and at the shape that the abstract gives it.
+proc abstract_pins {lef_file} {
+    set channel [open $lef_file]
+    set pins {}
+    set name ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} continue
+        if {$name eq ""} continue
+        # The supply pins come from the power grid, not from here.
+        if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} { set name ""; continue }
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            lappend pins [list $name $layer $x0 $y0 $x1 $y1]
+        }
+        if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $name} { set name "" }
+    }
+    close $channel
+    return $pins
+}
+
+if {[info exists pin_abstract]} {
+    set placed {}
+    foreach pin [abstract_pins $pin_abstract] {
+        lassign $pin name layer x0 y0 x1 y1
+        if {$name in $placed} { error "floorplan: $name has more than one shape in $pin_abstract" }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend placed $name
+    }
+    set ports [llength [$block getBTerms]]
+    if {[llength $placed] != $ports} {
+        error "floorplan: $pin_abstract places [llength $placed] pins of $ports"
+    }
+    puts "floorplan: $ports pins placed as in $pin_abstract"
+} else {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # ----------------------------------------------------------------------------
 # Taps

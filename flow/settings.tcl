@@ -117,3 +117,13 @@ set grid_pin_layer   M9
 # ----------------------------------------------------------------------------
 set place_density    0.62
 set port_buffer      BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A faster grade's settings that differ from these stand in a file of its
+# own, which GRADE_SETTINGS names and which is read last. The builds of
+# releases 1.0 and 1.1 read none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

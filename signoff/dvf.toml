@@ -1,4 +1,5 @@
-include = ["signoff/dvf.limits.toml", "signoff/dvf_common.toml"]
+include = ["signoff/dvf.limits.toml", "signoff/dvf_common.toml",
+           "signoff/dvf_1120_modes.toml"]
 design = "design.json"
 
 [vars]

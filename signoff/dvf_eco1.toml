@@ -1,4 +1,5 @@
-include = ["signoff/dvf_eco1.limits.toml", "signoff/dvf_common.toml"]
+include = ["signoff/dvf_eco1.limits.toml", "signoff/dvf_common.toml",
+           "signoff/dvf_1120_modes.toml"]
 design  = "design_eco1.json"
 name    = "dvf_eco1"
 
