@@ -167,6 +167,6 @@ eco-checks: eco-sources
 # ----------------------------------------------------------------------------
 .PHONY: eco-figure
 eco-figure:
-	$(PYTHON) scripts/eco_figure.py --start $(ECO_START)/6_final.def --final $(ECO_BUILD)/6_final.def \
+	$(PYTHON_EXE) scripts/eco_figure.py --start $(ECO_START)/6_final.def --final $(ECO_BUILD)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --source "layout of commit $(LAYOUT_COMMIT)" \
 	  --out doc/eco_cells.png
