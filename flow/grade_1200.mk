@@ -108,3 +108,21 @@ signoff-1200:
 	  $(MAKE) -k grade-checks || status=1; \
 	else status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst paths at the grade's clock
+# ----------------------------------------------------------------------------
+# The release 1.0 layout read at 833.3 ps, and the grade's layout, with the
+# worst path of release 1.0 followed into both. Each report goes to the
+# layout's own reports folder.
+GRADE_PATH_ENDS := u_readout.u_ranker.sort_1[1][9]$$_DFFE_PP_ u_readout.u_ranker.sort_1[3][0]$$_DFFE_PP_
+
+.PHONY: grade-worst-paths
+grade-worst-paths:
+	@status=0; for build in $(BUILD) $(GRADE_BUILD); do \
+	  BUILD_DIR=$$build SDC_FILE=$(GRADE_SDC) THREADS=$(PLACE_THREADS) PATH_COUNT=3 \
+	    ENDPOINTS='$(GRADE_PATH_ENDS)' $(PNR_RUN) scripts/report_worst_paths.tcl 2>&1 \
+	    | grep -v '^\[\|^read\|^generated' > $$build/reports/worst_paths_1200.rpt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  grep '^worst_paths' $$build/reports/worst_paths_1200.rpt; \
+	done; exit $$status

@@ -47,14 +47,13 @@ foreach limit {0 20} {
 }
 
 # ----------------------------------------------------------------------------
-# The worst paths, with their hold buffers and Vt
+# Hold buffers and Vt on paths
 # ----------------------------------------------------------------------------
 # The repair names its hold buffers hold*. A cell's Vt is its library
-# cell's suffix: _L for LVT, _SL for SLVT.
-set index 0
-foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
-                  -sort_by_slack] {
-    incr index
+# cell's suffix: _L for LVT, _SL for SLVT. Each list gives the cells whose
+# outputs the path passes, hold buffers, SLVT cells and the hold buffers'
+# delay.
+proc path_cells {path} {
     set holds 0
     set hold_delay 0.0
     set cells 0
@@ -64,19 +63,68 @@ foreach path [find_timing_paths -path_delay max -group_path_count $path_count -e
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} { set previous $point; continue }
         set cell [get_cells -of_objects $pin]
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
         incr cells
-        if {[string match *_SL $master]} { incr slvt }
-        if {[string match hold* $name] && $previous ne ""} {
+        if {[string match *_SL [get_property $cell ref_name]]} { incr slvt }
+        if {[string match hold* [get_full_name $cell]] && $previous ne ""} {
             incr holds
             set hold_delay [expr {$hold_delay + [get_property $point arrival] - [get_property $previous arrival]}]
         }
         set previous $point
     }
+    list $cells $holds $slvt $hold_delay
+}
+
+# Setup-critical paths: the worst path to each endpoint within CRITICAL_PS
+# of failing, and how many of them pass a hold buffer.
+set critical [expr {[info exists ::env(CRITICAL_PS)] ? $::env(CRITICAL_PS) : 50}]
+set ends 0
+set with_holds 0
+set hold_total 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $critical] {
+    incr ends
+    lassign [path_cells $path] cells holds slvt hold_delay
+    if {$holds} {
+        incr with_holds
+        set hold_total [expr {$hold_total + $hold_delay}]
+        if {$with_holds <= 10} {
+            puts [format "worst_paths:   slack %.1f ps to %s: %d hold buffers of %.1f ps" [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]] $holds $hold_delay]
+        }
+    }
+}
+puts [format "worst_paths: %d endpoints within %d ps of setup, %d of their worst paths pass hold buffers, %.1f ps of them in all" \
+    $ends $critical $with_holds $hold_total]
+
+# ----------------------------------------------------------------------------
+# The worst paths
+# ----------------------------------------------------------------------------
+set index 0
+foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    incr index
+    lassign [path_cells $path] cells holds slvt hold_delay
     puts [format "worst_paths: path %d slack %.1f ps from %s to %s: %d cells, %d SLVT, %d hold buffers of %.1f ps" \
         $index [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]] $cells $slvt $holds $hold_delay]
 }
 report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \
     -fields {cap slew fanout} -digits 1
+
+# ----------------------------------------------------------------------------
+# Named endpoints
+# ----------------------------------------------------------------------------
+# ENDPOINTS lists register names, as the paths print them without the pin,
+# whose worst setup path is summed up as above, to follow one path from
+# one layout to another.
+if {[info exists ::env(ENDPOINTS)]} {
+    foreach name $::env(ENDPOINTS) {
+        set pins [get_pins -quiet "$name/D"]
+        if {![llength $pins]} { puts "worst_paths: no register $name"; continue }
+        set path [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+        lassign [path_cells $path] cells holds slvt hold_delay
+        puts [format "worst_paths: endpoint %s slack %.1f ps from %s: %d cells, %d SLVT, %d hold buffers of %.1f ps" \
+            $name [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            $cells $slvt $holds $hold_delay]
+    }
+}
