@@ -356,3 +356,68 @@ covering run is run 8 of the runs table.
        ``start_layout_changed`` of the release 1.1 sign-off, which adds
        one byte to the start DEF and is caught with "the start layout
        differs from release 1.0".
+
+Review of the release 1.2 plan
+==============================
+
+Release 1.2 is the 1.2 GHz grade of the release 1.1 function, laid out
+again in the same outline and with the same pins (*KLODZKO-DVF
+displaced-vertex finder: design plan*, section 13). Its plan was reviewed
+in the same way before the grade was built, against the locked limits of
+the grade as well. The review recomputed the port budgets inside the
+block (408.3, 318.3 and 941.6 ps), the paths between the clocks
+(768.3 ps), the macro power (2.679 mW, locked as 2.68) and the event
+window (720 cycles against the kept 672), which hold, and the three
+findings below were kept. Each covering run is run 9 of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst release 1.0 path at 833.3 ps, into the ranker's
+       ``sort_1``, shares about 50 ps of hold buffers with the short
+       path that needed them, because its capture leaf is later by a
+       skew s. Cutting the skew by d frees d of buffer delay but moves
+       the capture edge d earlier, so the setup slack stays where it
+       was; shortening a shared clock gate cascade gains nothing in
+       sign-off, whose common-path removal already takes out its
+       variation. The plan counted both as time.
+     - moderate
+     - Only two levers are counted: SLVT on the critical cones, and hold
+       buffers kept off every branch that a setup-critical path uses,
+       launch outputs included, with the skew kept. The clock gate
+       cascade is counted for no time.
+     - Run 9: ``make grade-worst-paths`` on the release 1.0 layout read
+       at 833.3 ps and on the grade's layout, with the hold buffers and
+       SLVT cells on the worst paths, ``make check-slvt`` for the SLVT
+       share, ``make report-clock-trees`` for the skew, and the grade's
+       sign-off setup at SS and hold at FF.
+   * - G2
+     - A retiming patch, if one were needed, would go into ``eco/``
+       beside the ``SAT_COUNT`` patch. A release 1.1 rebuild applies
+       every patch in ``eco/``, so it would resynthesize a retimed
+       ranker, the ECO would add hundreds of cells, and the 1.1 goals on
+       cells added and nets rerouted would fail, or equivalence would
+       fail if the ECO kept only its own change.
+     - moderate
+     - A patch of the grade stands in ``grade/``, apart from the 1.1
+       patches, and only the grade's build applies it. None was needed.
+     - Run 9: ``make signoff`` built release 1.1 again after the grade's
+       work, equal to its recorded digests, with its goals, ``frozen``
+       and equivalence passing.
+   * - G3
+     - On a fixed grid the static drop scales with the current. The
+       faster clock raises logic and macro power by 1.2 / 1.12, and
+       more SLVT raises the leakage, so the 3% limit holds only if the
+       release 1.0 drop was at most 2.80%.
+     - low (release 1.0 reads 1.58%)
+     - The plan states the expected drop, about 1.7 to 1.8%, and allows
+       straps on M5 and M6 off the reserved M7 tracks should it be
+       exceeded, with M8 and M9 unchanged.
+     - Run 9: the grade's sign-off ``ir`` at 2.68 mW a macro.

@@ -20,7 +20,8 @@ synchronous to ``ctl_clk``. The table below lists every port.
 =================  =====  =====  ===========  =============================================
 Port               Dir    Width  Clock        Function
 =================  =====  =====  ===========  =============================================
-``clk``            in     1      --           core clock, 1.12 GHz (892.8 ps)
+``clk``            in     1      --           core clock, 1.12 GHz (892.8 ps), or 1.2 GHz
+                                              (833.3 ps) in the release 1.2 grade
 ``ctl_clk``        in     1      --           control clock, ``clk`` divided by two
 ``rst_n``          in     1      --           core reset, active low, asynchronous assertion
 ``ctl_rst_n``      in     1      --           control reset, active low, asynchronous assertion
@@ -68,6 +69,13 @@ Clocks and resets
 ``ctl_clk`` rises on every second rising edge of ``clk``. Chip integration
 must deliver each ``ctl_clk`` edge within 40 ps of the coinciding ``clk``
 edge at the pins.
+
+Releases 1.0 and 1.1 run ``clk`` at 1.12 GHz (892.8 ps) and ``ctl_clk``
+at 560 MHz (1785.6 ps). Release 1.2 is a faster grade of release 1.1: it
+runs ``clk`` at 1.2 GHz (833.3 ps) and ``ctl_clk`` at 600 MHz
+(1666.6 ps). Its ports, pins, register map and function, ``SAT_COUNT``
+included, equal those of release 1.1, and every figure in cycles in this
+specification holds for both grades.
 
 Each reset input may be asserted and released at any time. Inside the
 block both edges pass through a two-stage synchronizer in every clock

@@ -776,3 +776,151 @@ are there to catch. They are set at twice the logic estimate for
 ECO build read 802 rerouted nets, because the neighbours that the router
 moves had not been estimated, so that bound is not an independent
 prediction.
+
+Release 1.2: the 1.2 GHz grade
+==============================
+
+Clocks
+------
+
+A faster grade of the chip runs ``clk`` at 1.2 GHz (833.3 ps) and
+``ctl_clk`` at 600 MHz (1666.6 ps), half the core clock with aligned
+edges as before. The shift clock stays at 5 ns, and the uncertainties
+(25 ps of setup and 10 ps of hold, 65 ps and 50 ps between the clocks)
+and the 5% derates stay as in release 1.0. Release 1.2 is the block for
+that grade: the function of release 1.1, laid out again at the faster
+clock, in the same outline and with the same pins, so that the chip can
+take either grade without a change to its floorplan. The grade cuts the
+block's latency in nanoseconds by 7%; in cycles nothing changes.
+
+The periods are set in one place, the grade's functional constraints
+``constraints/dvf_1200_func.sdc``. That file sets ``core_period`` and
+the scan ports' budget and then reads the functional constraints of
+release 1.0, which derive the control period as twice the core period
+and keep their own values, 892.8 ps and 446 ps, where no grade has set
+them. The grade's design file gives the bench the same clocks, so the
+bench runs at 833.3 ps.
+
+What stays and what changes
+---------------------------
+
+==================================  =======================================================
+Stays as in release 1.1              How it is kept
+==================================  =======================================================
+function and register map            the 1.0 RTL with the 1.1 patches of ``eco/``, applied
+                                     to a copy in the grade's build folder; no RTL change
+model, cases and benches             the same files, locked for this release
+outline                              155.52 x 103.68 um, from the unchanged floorplan
+                                     settings
+pins                                 each pin placed on the layer and at the shape that the
+                                     release 1.0 abstract gives it
+macro placement and orientation      the unchanged floorplan settings
+power grid                           the unchanged grid settings; sign-off compares the
+                                     M8 and M9 mesh with the release 1.0 layout
+M7 reservation                       the unchanged settings, checked by ``make check-m7``
+abstract                             the grade's LEF must equal the release 1.0 LEF
+==================================  =======================================================
+
+What changes is the layout from synthesis on, in ``build/dvf_1200``: the
+grade is not an ECO. Synthesis, floorplan, scan, placement, clock trees,
+routing, both repair rounds, the final files and the views run with the
+release 1.0 scripts at the grade's periods. The grade's Liberty views,
+``func`` and ``shift`` at SS and FF, are new. Settings that differ for
+the grade stand in ``flow/settings_1200.tcl``, which
+``flow/settings.tcl`` reads last when the grade's make names it; the
+release 1.0 and 1.1 builds never read it. The only such setting is the
+source of the pins: every other setting of release 1.0 served the grade
+unchanged, which run 9 of the runs table shows.
+
+Port budgets at the grade's clock
+---------------------------------
+
+The external delays stay as they are in picoseconds, so less time is left
+inside the block. With 25 ps of setup uncertainty:
+
+==============================  ==========  ==============  ===============
+Port group                      Clock       External delay  Inside the block
+==============================  ==========  ==============  ===============
+track input and ``trk_ready``   ``clk``     400 ps          408.3 ps
+vertex output and ``vtx_ready`` ``clk``     490 ps          318.3 ps
+AXI4-Lite                       ``ctl_clk`` 700 ps          941.6 ps
+scan ports, functional mode     ``clk``     416 ps          392.3 ps
+==============================  ==========  ==============  ===============
+
+Each port is still registered beside its pin, so the budgets bind only
+the pin-to-register wire. The scan ports keep half a period outside the
+block in whole picoseconds, 416 ps. Paths between the two clocks have
+833.3 ps less 65 ps of uncertainty, 768.3 ps.
+
+Where the time comes from
+-------------------------
+
+Read at 833.3 ps, the routed release 1.0 layout misses setup at SS. With
+the flow's timer on the plain extraction (``make grade-worst-paths``,
+see the runs table, run 9), 206 endpoints miss and the worst is
+-35.7 ps: 153 in the ranker's ``sort_1``, 10 in ``sort_3``, 3 in
+``sort_2``, and 26, 4 and 3 in the lanes' ``term_k``, ``term_z`` and
+``term_d``. The worst path runs from the scanner's ``cand_keys[62]`` to
+the ranker's ``sort_1[3][0]`` through 27 cells, 19 of them SLVT, and
+passes two hold buffers of 53.4 ps, one on the launch register's output
+and one at the capture pin, which it shares with the short path that
+needed them. The same path to ``sort_1[1][9]`` is 33.1 ps short. The
+update loop keeps +72.8 ps at SS (``make report-update-loop`` with the
+grade's constraints). Sign-off's own timer reads the release 1.0 layout
+somewhat better at this clock than the flow's: the architecture
+(*KLODZKO-DVF Displaced-Vertex Finder, Architecture*, section 12) puts
+``sort_1[1][9]`` about 17 ps short, with about 170 endpoints missing.
+
+Two levers are counted, as the review of this plan requires (finding G1):
+
+- SLVT on the critical cones. Release 1.0 uses SLVT for 9.8% of its
+  cells against a limit of 35%. Synthesis mixes LVT and SLVT and picks
+  the faster cell where a path needs it, and the repair does the same,
+  so at the grade's period both put SLVT on the cones that miss.
+- Hold buffers kept off the branches that a setup-critical path uses,
+  launch outputs included, with the skew kept. The hold repair only
+  inserts a buffer where the setup slack of every path through it stays
+  positive. At 892.8 ps the worst ranker path had room for the 53 ps of
+  hold buffers; at 833.3 ps the repair must put them on the short
+  paths' own branches or leave them out.
+
+The clock gate cascade in front of the worst registers is counted for no
+time: sign-off removes the variation of the shared part of the tree, and
+a gate that synthesis removed would put an enable multiplexer on the
+critical D pins. Reducing the skew between launch and capture leaves is
+counted for no time either, since it moves the capture edge earlier by
+what it saves in buffers.
+
+If the two levers had not reached 833.3 ps, a retiming of the ranker
+merge would have been the last attempt, as a patch of the grade's own in
+``grade/``, which only the grade's build applies, with the locked bench
+passing unchanged and the model unchanged. It was not needed, and
+``grade/`` holds no patch.
+
+Drop and macro power
+--------------------
+
+The specification gives each register file 2.5 mW at 1.12 GHz. At full
+rate its power scales with the clock, so the grade charges
+2.5 x 1.2 / 1.12 = 2.679 mW, locked as 2.68 mW a macro. On the unchanged
+grid the static drop scales with the current. The faster clock raises
+the logic and the macro power by 1.2 / 1.12, and more SLVT raises the
+leakage, so the 1.58% of release 1.1 should come to about 1.7 to 1.8%,
+within the 3% limit as long as release 1.1 stays under 2.80%. Had the
+drop passed 3%, straps would have been added on M5 and M6 off the
+reserved M7 tracks, with M8 and M9 as in release 1.0.
+
+Sign-off of the grade
+---------------------
+
+``signoff/dvf_1200.toml`` includes the locked limits of the grade and
+the settings that the three configurations share
+(``signoff/dvf_common.toml``), and names ``design_1200.json``, whose
+clocks are the grade's. Its ``frozen`` table compares the ports, pin
+shapes, pin order, outline and the M8 and M9 mesh with the release 1.0
+layout. Every release 1.0 target holds at the grade's clocks, and the
+grade's views are compared with each rebuild. A planted fault, the
+grade's constraints with the release 1.0 period left in them, must fail
+sign-off's constraint check. ``make signoff`` builds and signs off
+release 1.0, then release 1.1, then the grade, and stops if the layout
+of release 1.0 or 1.1 differs from its recorded digests.
