@@ -85,6 +85,9 @@ built     = "$build/dvf_shift_ff.lib"
 # Faults
 # ----------------------------------------------------------------------------
 # The grade's constraints with the period of release 1.0 left in them.
+# Sign-off's constraint check takes about 15 minutes on the clean copy and
+# as long on the patched one, so the catch is left to the release run.
 [[fault]]
-patch = "tests/faults/grade_period_left.patch"
-fails = "sdc"
+patch   = "tests/faults/grade_period_left.patch"
+fails   = "sdc"
+release = true
