@@ -126,3 +126,13 @@ grade-worst-paths:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  grep '^worst_paths' $$build/reports/worst_paths_1200.rpt; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# The README's picture of the grade, doc/layout_1_2.png, is a copy of the
+# grade's layout picture.
+.PHONY: grade-layout-image
+grade-layout-image: grade-sources
+	$(GRADE_MAKE) layout-image
+	cp $(GRADE_BUILD)/layout.png doc/layout_1_2.png
