@@ -19,6 +19,26 @@ dvf,setup_slack_ns,0.042914
 dvf,synth_cells,39084
 dvf,timed_endpoints,33760
 dvf,wire_length_um,296123
+dvf_1200,bench_event_cycles,455
+dvf_1200,bench_fill_cycles,492
+dvf_1200,bench_fill_cycles_mean,451.3
+dvf_1200,bench_fill_cycles_min,416
+dvf_1200,bench_fill_events,24
+dvf_1200,bench_two_bank_fill_cycles,776
+dvf_1200,bench_two_bank_list_exact,1
+dvf_1200,cell_area_um2,7363.48
+dvf_1200,core_area_um2,14808.6
+dvf_1200,die_area_um2,16124.3
+dvf_1200,excepted_endpoints,5854
+dvf_1200,exceptions,10
+dvf_1200,hold_slack_ns,0.012
+dvf_1200,max_delays_ns,2.9
+dvf_1200,period_ns,0.8333
+dvf_1200,power_mw,37.1475
+dvf_1200,setup_slack_ns,0.045759
+dvf_1200,synth_cells,39709
+dvf_1200,timed_endpoints,33916
+dvf_1200,wire_length_um,297921
 dvf_eco1,bench_event_cycles,455
 dvf_eco1,bench_fill_cycles,492
 dvf_eco1,bench_fill_cycles_mean,451.3
