@@ -493,6 +493,65 @@ LEF against release 1.0                     equal                 release 1.1 si
                                             224.7 ps FF
 ==========================================  ====================  ======================
 
+Release 1.2: the 1.2 GHz grade
+==============================
+
+Release 1.2 is a faster grade of release 1.1. It runs ``clk`` at 1.2 GHz
+(833.3 ps) and ``ctl_clk`` at 600 MHz (1666.6 ps), half the core clock
+as before, and the shift clock at 5 ns. Its function and register map,
+``SAT_COUNT`` included, equal those of release 1.1 (interface
+specification, section 2). It is a new layout of the release 1.1 sources,
+built from synthesis on at the faster clock (plan, section 13), so the
+chip can take either grade:
+
+- The abstract is unchanged. The outline, the pins on their layers and
+  at their shapes, the supply pins and the open M7 tracks are those of
+  release 1.0, and the grade's LEF must equal ``views/dvf.lef``. The
+  macro placement and the power grid are those of release 1.0 too, and
+  sign-off compares the ports, pin shapes, pin order, outline and the M8
+  and M9 mesh with the release 1.0 layout.
+- The timing views are new, written by the same rules as those of
+  release 1.1 from the grade's layout and its own constraints. ``make
+  grade-release-views`` copies them to ``views/``, and the grade's
+  sign-off compares them with every rebuild.
+- The chip must deliver the clocks within 40 ps of each other, as
+  before, and the port budgets outside the block stay 400, 490 and
+  700 ps, which leaves 408.3, 318.3 and 941.6 ps inside it with 25 ps of
+  uncertainty. The scan ports keep 416 ps outside the block in the
+  functional mode.
+- The power at the workload is 37.15 mW, of which 21.45 mW for the eight
+  register files at the specified 2.68 mW each, and the static drop
+  1.77% on the worst rail, within the 3% limit. Both are estimates.
+
+=========  ===========================  ==========================================
+View       File                         Content
+=========  ===========================  ==========================================
+LEF        ``dvf.lef``                  abstract of release 1.0, unchanged
+Liberty    ``dvf_1_2_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode, 833.3 ps
+Liberty    ``dvf_1_2_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode, 833.3 ps
+Liberty    ``dvf_1_2_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_1_2_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+=========  ===========================  ==========================================
+
+The figures of the grade are given below, from run 9 of the runs table;
+``runs/grade_1200.rst`` compares them with release 1.1.
+
+==========================================  ====================  ======================
+Figure                                      Value                 Source
+==========================================  ====================  ======================
+setup slack, ``func`` SS                    +45.8 ps              release 1.2 sign-off
+hold slack, FF                              +12.0 ps              release 1.2 sign-off
+setup slack, ``shift`` SS                   +1,851 ps             release 1.2 sign-off
+hold slack, ``shift`` FF                    +12.0 ps              release 1.2 sign-off
+bus coupling check                          setup +21.3 ps (SS),  ``make check-bus-timing``
+                                            hold +13.0 ps (FF)
+``clk`` and ``ctl_clk`` skew at SS          32.4 ps, 16.1 ps      ``make report-clock-trees``
+mean arrivals of the two trees              7.7 ps apart          ``make report-clock-trees``
+update loop, worst                          +126.0 ps (SS),       ``make report-update-loop``
+                                            +30.5 ps (FF)
+LEF against release 1.0                     equal                 release 1.2 sign-off
+==========================================  ====================  ======================
+
 Pin list
 ========
 
