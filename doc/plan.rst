@@ -838,14 +838,14 @@ Port budgets at the grade's clock
 The external delays stay as they are in picoseconds, so less time is left
 inside the block. With 25 ps of setup uncertainty:
 
-==============================  ==========  ==============  ===============
-Port group                      Clock       External delay  Inside the block
-==============================  ==========  ==============  ===============
-track input and ``trk_ready``   ``clk``     400 ps          408.3 ps
-vertex output and ``vtx_ready`` ``clk``     490 ps          318.3 ps
-AXI4-Lite                       ``ctl_clk`` 700 ps          941.6 ps
-scan ports, functional mode     ``clk``     416 ps          392.3 ps
-==============================  ==========  ==============  ===============
+=================================  ===========  ==============  ================
+Port group                         Clock        External delay  Inside the block
+=================================  ===========  ==============  ================
+track input and ``trk_ready``      ``clk``      400 ps          408.3 ps
+vertex output and ``vtx_ready``    ``clk``      490 ps          318.3 ps
+AXI4-Lite                          ``ctl_clk``  700 ps          941.6 ps
+scan ports, functional mode        ``clk``      416 ps          392.3 ps
+=================================  ===========  ==============  ================
 
 Each port is still registered beside its pin, so the budgets bind only
 the pin-to-register wire. The scan ports keep half a period outside the
