@@ -37,6 +37,10 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
 8     eda67e3   1.0 rebuilt,     +42.9 ps    0         +11.9 ps   0         0      7,307.3     ``eco1.rst``
                 1.1 ECO sign-                          (FF)
                 off, release
+9     758c2d2   1.0 and 1.1      +45.8 ps    0         +12.0 ps   0         0      7,363.5     ``grade_1200.rst``
+                rebuilt, 1.2                           (FF)
+                grade sign-off,
+                release
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
@@ -74,6 +78,26 @@ passed, among them ``lock``, ``frozen``, ``rebuilt`` (5 of 5), both
 planted faults and ``record`` (22 of 22), in 51 minutes. ``signoff run signoff/dvf.toml --release`` then gave
 SIGNOFF PASS for release 1.0 with 31 checks passed, among them its six
 planted faults and ``record`` (22 of 22), in 43 minutes.
+
+Run 9 is release 1.2, the 1.2 GHz grade, and its setup figure is at
+833.3 ps. ``make signoff``, run as one command on an empty build folder
+in a clean checkout of ``758c2d2``, rebuilt releases 1.0 and 1.1, each
+equal to its recorded digests, and signed both off again: SIGNOFF PASS
+with 30 and 31 checks passed, every own check passed, and their rows of
+``runs/signoff.csv`` unchanged. It then built the grade and gave SIGNOFF
+PASS for ``signoff/dvf_1200.toml`` with 30 checks passed (``faults``
+not applicable, its one fault being planted only at a release), every own
+check passed on the grade's layout and RTL, and wrote the grade's rows
+to ``runs/signoff.csv`` (``a96cc0b``), in 111 minutes. The grade's layout
+has the digests ``08ffb29d...`` (DEF) and ``0a21635b...`` (netlist),
+equal to those of its second build. The grade's layout is
+that of its second build, the first with the pins taken from the
+release 1.0 abstract; ``grade_1200.rst`` records both builds and the
+worst paths before and after. On the same build folder, in a clean
+checkout of ``a96cc0b``, ``signoff run signoff/dvf_1200.toml --release``
+gave SIGNOFF PASS with 32 checks passed, among them ``lock``, ``frozen``,
+``rebuilt`` (5 of 5), the planted fault ``grade_period_left`` and
+``record`` (22 of 22), in 60 minutes.
 
 Checks seen to fail
 ===================
@@ -148,6 +172,14 @@ bench ``saturation``, flag held     1.1 RTL whose flag loads only with a      ``
                                                                               ``BENCH FAIL``
 model, ``SAT_COUNT`` tests          expectations that count at 254, clear     ``AssertionError``, required by the
                                     on a control reset or never wrap          model tests' wrong-value cases
+``make digests-1-0``                the release 1.0 netlist with one byte     ``digests: the layout in ... differs from
+                                    added at its start                        release 1.0``, make stops
+``make digests-1-1``                the release 1.1 DEF with one byte added   ``digests: the layout in ... differs from
+                                    at its end                                release 1.1``, make stops
+floorplan, pins from the abstract   the release 1.0 LEF without the pin       ``floorplan: ... places 277 pins of
+                                    ``trk_eoe``                               278``, exit 1
+sign-off ``sdc``, grade's period    the grade's constraints with 892.8 ps     ``clk: 0.8928 ns (at most 0.8333)``,
+                                    left in (fault ``grade_period_left``)     caught at the release run
 ==================================  ========================================  =============================================
 
 The ECO stage stops on a routing violation after its detailed route. That
