@@ -194,8 +194,8 @@ ci`) runs the 1.0 bench, the 1.1 bench, the grade's bench and the 1.0
 and grade flows through placement with their checks, equivalence and
 early sign-off side by side; it passed on a clean clone of `758c2d2`
 in 12 min 16 s, against an aim of 20, while a whole `make signoff` ran
-beside it, and the commits after `758c2d2` change only documents and
-`runs/signoff.csv`.
+beside it, and on a clean clone of `e8d50b8` in 9 min 46 s; the commits
+after `758c2d2` change only documents and `runs/signoff.csv`.
 
 Closed in release 1.2:
 
