@@ -63,7 +63,7 @@ $(BUILD)/synth.done: $(BUILD)/synth.inputs
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
-FLOORPLAN_FILES := $(FLOW_BASE) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_FILES := $(FLOW_BASE) flow/floorplan.tcl flow/scan_swap.tcl flow/clock_gates.tcl flow/pdn.tcl
 
 floorplan: $(BUILD)/floorplan.done
 
@@ -79,7 +79,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
 place: $(BUILD)/place.done
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
-	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk,)
+	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl tools/tools.mk,)
 
 $(BUILD)/place.done: $(BUILD)/place.inputs
 	$(call step,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
@@ -133,15 +133,17 @@ bench:
 ci: model
 	$(MAKE) -j5 --output-sync=target bench eco-bench ci-flow grade-bench grade-ci-flow
 
-# The whole sign-off of release 1.0 and the project's own checks, then the
-# ECO of release 1.1 on that layout, its sign-off and the same checks, then
-# the 1.2 GHz grade's layout, its sign-off and the same checks. Each run
-# records its figures in runs/signoff.csv, which later runs are compared
-# with. The layouts of releases 1.0 and 1.1 must equal their recorded
-# digests, and make stops on a difference. A failed sign-off of one
-# release is reported at the end and does not stop the next.
+# The layouts of releases 1.0, 1.1 and 1.2 with their sign-offs and the
+# project's own checks. The grade is built once release 1.0 is, and release
+# 1.1 is the ECO on release 1.0. Each run records its figures in
+# runs/signoff.csv, which later runs are compared with. The layouts of
+# releases 1.0, 1.1 and 1.2 must equal their recorded digests, and make
+# stops on a difference. A failed sign-off of one release is reported at
+# the end and does not stop the next.
 signoff: backend
 	@$(MAKE) --no-print-directory digests-1-0
+	@$(MAKE) grade
+	@$(MAKE) --no-print-directory digests-1-2
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
 	$(MAKE) -k backend-checks four-state scan-flush || status=1; \
@@ -150,8 +152,8 @@ signoff: backend
 	$(MAKE) signoff-1200 || status=1; \
 	exit $$status
 
-# The digests of the handed-over layouts of releases 1.0 and 1.1.
-.PHONY: digests-1-0 digests-1-1
+# The digests of the handed-over layouts of releases 1.0, 1.1 and 1.2.
+.PHONY: digests-1-0 digests-1-1 digests-1-2
 digests-1-0: $(BUILD)/finish.done
 	@cd $(BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 \
 	  || { echo "digests: the layout in $(BUILD) differs from release 1.0"; exit 1; }
@@ -161,6 +163,11 @@ digests-1-1:
 	@cd $(ECO_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_1.sha256 \
 	  || { echo "digests: the layout in $(ECO_BUILD) differs from release 1.1"; exit 1; }
 	@echo "== digests: $(ECO_BUILD) holds the release 1.1 layout"
+
+digests-1-2:
+	@cd $(GRADE_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_2.sha256 \
+	  || { echo "digests: the layout in $(GRADE_BUILD) differs from release 1.2"; exit 1; }
+	@echo "== digests: $(GRADE_BUILD) holds the release 1.2 layout"
 
 # The release 1.1 half alone, on a finished release 1.0 build.
 signoff-eco1:

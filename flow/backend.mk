@@ -45,7 +45,8 @@ $(BUILD)/fakeregfile_128x64_nopower.lib: scripts/macro_lib_without_power.py $(MA
 cts: $(BUILD)/cts.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
-	$(call inputs,$(BUILD)/3_place.odb $(SDC_FUNC) $(FLOW_BASE) flow/cts.tcl tools/tools.mk,$(PNR_RUN))
+	$(call inputs,$(BUILD)/3_place.odb $(SDC_FUNC) $(FLOW_BASE) flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl \
+	  tools/tools.mk,$(PNR_RUN))
 
 $(BUILD)/cts.done: $(BUILD)/cts.inputs
 	$(call step,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)

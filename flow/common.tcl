@@ -176,6 +176,60 @@ proc hold_classes {scene margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The hold cells may serve hold repair alone, so they are freed for each
+# call and barred again after it, while the barred cells stay out of it.
+proc repair_hold {args} {
+    if {![llength $::hold_barred_cells]} {
+        if {[llength $::hold_cells]} { unset_dont_use $::hold_cells }
+        repair_timing -hold {*}$args
+        if {[llength $::hold_cells]} { set_dont_use $::hold_cells }
+        return
+    }
+    set before [instance_names]
+    if {[llength $::hold_cells]} { unset_dont_use $::hold_cells }
+    set_dont_use $::hold_barred_cells
+    repair_timing -hold {*}$args
+    unset_dont_use $::hold_barred_cells
+    if {[llength $::hold_cells]} { set_dont_use $::hold_cells }
+    swap_barred_hold_buffers hold $before
+}
+
+# Setup repair mends the hold misses that its own changes cause, with
+# buffers named as hold repair names its own, and it picks them without
+# regard to the don't-use list.
+proc repair_setup {args} {
+    if {![llength $::hold_barred_cells]} {
+        repair_timing -setup {*}$args
+        return
+    }
+    set before [instance_names]
+    repair_timing -setup {*}$args
+    swap_barred_hold_buffers setup $before
+}
+
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+# A new hold buffer of a barred kind becomes the strongest hold cell, which
+# delays at least as much.
+proc swap_barred_hold_buffers {repair before} {
+    set strongest [[ord::get_db] findMaster [lindex $::hold_cells end]]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]] || ![regexp {^hold\d+$} [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ni $::hold_barred_cells} continue
+        $inst swapMaster $strongest
+        incr swapped
+    }
+    puts "$repair repair: $swapped new hold buffers of a barred kind became [$strongest getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 proc check_supplies {args} {

@@ -74,14 +74,40 @@ foreach inst $macros {
 # ----------------------------------------------------------------------------
 # The platform estimates clock wire at 51 ohm/um. The tree is routed on M4
 # to M6, so its wire is estimated as M5 (19 ohm/um).
-set clock_buffer  BUFx12_ASAP7_75t_L
-set clock_skew    30
+set clock_skew 30
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew
+clock_tree_synthesis -root_buf $clock_tree_buffer -buf_list $clock_tree_buffer -max_skew $clock_skew
 report_cts -out_file $build_dir/reports/cts_trees.rpt
+
+# ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# A leaf buffer drives one group of registers over a short span, so a
+# smaller cell than the tree's own serves it within the clock slew limit.
+# Each leaf changes alike, and the SRAM taps and the balance of the two
+# trees below are measured after it.
+if {$clock_leaf_buffer ne ""} {
+    set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set leaves 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_tree_buffer} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {!$registers} continue
+        $inst swapMaster $leaf_master
+        incr leaves
+    }
+    puts "clock leaves: $leaves leaf buffers are $clock_leaf_buffer"
+}
 
 estimate_parasitics -placement
 
@@ -255,6 +281,11 @@ for {set step 0} {$step < 12 && abs($gap) > $balance_step / 2} {incr step} {
 puts [format "tree balance: clk later than ctl_clk by %.1f ps, %.1f ps after %d buffers" $first_gap $gap $step]
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+if {$scan_reorder} { source [file dirname [info script]]/scan_reorder.tcl }
+
+# ----------------------------------------------------------------------------
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -272,8 +303,8 @@ report_clock_latency    > $build_dir/reports/cts_latency_before_repair.rpt
 # inside a block a few ps worse than the block alone.
 set hold_margin 10
 
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement

@@ -61,7 +61,7 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_cou
 # extraction and sign-off's. Most of its repairs land a few hundredths of a
 # ps under that margin once rerouted, so round 2 repairs only what fell
 # below 11 ps.
-set hold_margin  [dict get {1 13 2 11} $round]
+set hold_margin  [dict get $eco_hold_margins $round]
 set setup_margin 5
 
 # Pins, places and cell types of every net before the repair, so that only
@@ -102,10 +102,10 @@ proc worst_slack {side scene} {
 
 global_route -start_incremental
 if {[worst_slack min ff] < $hold_margin || [worst_slack min ss] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 }
 if {[worst_slack max ss] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup -setup_margin $setup_margin
 }
 detailed_placement
 foreach inst $fixed_cells { $inst setPlacementStatus PLACED }

@@ -172,6 +172,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Scan flops and power grid
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/scan_swap.tcl
+if {[llength $write_gated_registers]} { source [file dirname [info script]]/clock_gates.tcl }
 source [file dirname [info script]]/pdn.tcl
 
 # ----------------------------------------------------------------------------

@@ -110,8 +110,8 @@ write_timing_summary $build_dir/reports/route_timing_global.rpt
 set hold_margin 10
 
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental

@@ -68,6 +68,16 @@ set macro_halo_y     0.54
 set reset_synchronizers {u_core_rst u_core_rst_ctl u_ctl_rst}
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Registers that only a register write or the control reset loads can be
+# put behind one clock gate of their own, which the write flop and the
+# reset open. None are by default.
+set write_gated_registers {}
+set write_enable_register {u_axi.wr_en_q*}
+set write_reset_driver    u_ctl_rst.g_logic.u_logic_bypass
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 set pin_hor_layer    M4
@@ -117,6 +127,35 @@ set grid_pin_layer   M9
 # ----------------------------------------------------------------------------
 set place_density    0.62
 set port_buffer      BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# With a leaf buffer named, each buffer of the tree that drives registers
+# is changed to it once the tree is built.
+set clock_tree_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_buffer {}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Cells freed for each hold repair alone and barred again after it, and
+# cells barred during hold repair alone. Empty lists leave the don't-use
+# list above in force throughout.
+set hold_cells        {}
+set hold_barred_cells {}
+
+# Hold margins of the two repair rounds on the routed layout, in ps. Round 1
+# keeps 3 ps above the 10 ps of sign-off for the difference between the
+# flow's extraction and sign-off's, as measured with buffers.
+set eco_hold_margins {1 13 2 11}
+
+# ----------------------------------------------------------------------------
+# Scan order after the clock trees
+# ----------------------------------------------------------------------------
+# At 1 the chains stitched in placement are stitched again once the trees
+# stand, with each leaf's registers kept together.
+set scan_reorder 0
 
 # ----------------------------------------------------------------------------
 # Speed grade
