@@ -215,18 +215,18 @@ proc instance_names {} {
     return $names
 }
 
-# A new hold buffer of a barred kind becomes the strongest hold cell, which
-# delays at least as much.
+# A new hold buffer of a barred kind becomes the hold cell that the
+# settings name in its place, which delays at least as much.
 proc swap_barred_hold_buffers {repair before} {
-    set strongest [[ord::get_db] findMaster [lindex $::hold_cells end]]
+    set swap_master [[ord::get_db] findMaster $::hold_swap_cell]
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]] || ![regexp {^hold\d+$} [$inst getName]]} continue
         if {[[$inst getMaster] getName] ni $::hold_barred_cells} continue
-        $inst swapMaster $strongest
+        $inst swapMaster $swap_master
         incr swapped
     }
-    puts "$repair repair: $swapped new hold buffers of a barred kind became [$strongest getName]"
+    puts "$repair repair: $swapped new hold buffers of a barred kind became [$swap_master getName]"
 }
 
 # ----------------------------------------------------------------------------

@@ -145,6 +145,10 @@ set clock_leaf_buffer {}
 set hold_cells        {}
 set hold_barred_cells {}
 
+# Repair still picks a barred buffer now and then as a hold buffer. Each
+# new one is changed to this cell.
+set hold_swap_cell    {}
+
 # Hold margins of the two repair rounds on the routed layout, in ps. Round 1
 # keeps 3 ps above the 10 ps of sign-off for the difference between the
 # flow's extraction and sign-off's, as measured with buffers.
