@@ -128,21 +128,21 @@ bench:
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_bench
 
-# The 1.1 bench, and the grade's bench and flow through placement, run
-# beside the 1.0 bench and flow, to keep CI short.
+# The benches of releases 1.1, 1.2 and 1.3 and their flows through
+# placement run beside the 1.0 bench and flow, to keep CI short.
 ci: model
-	$(MAKE) -j5 --output-sync=target bench eco-bench ci-flow grade-bench grade-ci-flow
+	$(MAKE) -j7 --output-sync=target bench eco-bench ci-flow grade-bench grade-ci-flow lp-bench lp-ci-flow
 
-# The layouts of releases 1.0, 1.1 and 1.2 with their sign-offs and the
-# project's own checks. The grade is built once release 1.0 is, and release
-# 1.1 is the ECO on release 1.0. Each run records its figures in
-# runs/signoff.csv, which later runs are compared with. The layouts of
-# releases 1.0, 1.1 and 1.2 must equal their recorded digests, and make
-# stops on a difference. A failed sign-off of one release is reported at
-# the end and does not stop the next.
+# The layouts of releases 1.0, 1.1, 1.2 and 1.3 with their sign-offs and
+# the project's own checks. The grade and release 1.3 are built side by
+# side once release 1.0 is, and release 1.1 is the ECO on release 1.0.
+# Each run records its figures in runs/signoff.csv, which later runs are
+# compared with. The layouts of releases 1.0, 1.1 and 1.2 must equal their
+# recorded digests, and make stops on a difference. A failed sign-off of
+# one release is reported at the end and does not stop the next.
 signoff: backend
 	@$(MAKE) --no-print-directory digests-1-0
-	@$(MAKE) grade
+	@$(MAKE) -j2 --output-sync=target grade lp
 	@$(MAKE) --no-print-directory digests-1-2
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
@@ -150,6 +150,7 @@ signoff: backend
 	$(MAKE) eco1 ECO_START=$(BUILD) && $(MAKE) --no-print-directory digests-1-1 || exit 1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-1200 || status=1; \
+	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
 # The digests of the handed-over layouts of releases 1.0, 1.1 and 1.2.
@@ -185,5 +186,6 @@ clean:
 include flow/backend.mk
 include flow/eco1.mk
 include flow/grade_1200.mk
+include flow/release_lp.mk
 include flow/documents.mk
 include tools/checks.mk

@@ -162,11 +162,11 @@ set eco_hold_margins {1 13 2 11}
 set scan_reorder 0
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Later releases
 # ----------------------------------------------------------------------------
-# A faster grade's settings that differ from these stand in a file of its
-# own, which GRADE_SETTINGS names and which is read last. The builds of
-# releases 1.0 and 1.1 read none.
+# The settings of a later layout that differ from these (the 1.2 GHz grade,
+# release 1.3) stand in a file of its own, which GRADE_SETTINGS names and
+# which is read last. The builds of releases 1.0 and 1.1 read none.
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
     source $::env(GRADE_SETTINGS)
 }
