@@ -421,3 +421,85 @@ findings below were kept. Each covering run is run 9 of the runs table.
        straps on M5 and M6 off the reserved M7 tracks should it be
        exceeded, with M8 and M9 unchanged.
      - Run 9: the grade's sign-off ``ir`` at 2.68 mW a macro.
+
+Review of the release 1.3 plan
+==============================
+
+Release 1.3 is the release 1.1 function laid out again at 892.8 ps with
+its power and area recovered by physical means, in the outline and with
+the pins of release 1.0 (*KLODZKO-DVF displaced-vertex finder: design
+plan*, section 14). The plan was reviewed once before the release was
+built, against the requirements, the whole plan, the locked limits and
+the release 1.0 layout with sign-off's power table at the workload. The
+review recomputed the baselines (14.38 mW of cells in release 1.0 and
+521.5 um2 of hold buffers), the delay and area of the hold cells, the
+clock slew of ``BUFx4`` leaves, their insertion delay and the shift-mode
+port margin, which hold, and kept the four findings below. Runs 10 and
+11 are those of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The clock tree script sets its buffer after reading the settings,
+       one don't-use list serves every repair, the chains are stitched
+       inside placement and clock gating is fixed in synthesis, so a
+       settings file of release 1.3 alone changes nothing, while editing
+       those scripts changes the command stream of releases 1.0 and 1.2,
+       whose digests then fail and stop the 1.1 ECO.
+     - serious
+     - Each lever first becomes a setting whose default gives the
+       release 1.0 command stream, with the hold cells freed only around
+       each hold repair. That change lands on its own, before any
+       setting of release 1.3 is used.
+     - Run 10: releases 1.0, 1.2 and 1.1 rebuilt at the commit that added
+       the settings, each equal to its digests. Run 11: ``make signoff``
+       compared all three digests before signing off release 1.3.
+   * - H2
+     - Between two flops behind sibling clock gates under one leaf, the
+       capture clock is still 6.2 ps later after common-path removal,
+       from the derate on the unshared gate and leaf. Of 1,573 hops
+       between leaf groups whose capture leaf is up to 4 ps earlier,
+       1,005 carry hold buffers, against 17 of 3,606 hops inside a
+       group, so ordering the chains by clock arrival leaves about 947
+       crossings with a hold cell each and triples the scan wire. A
+       limit of 2,000 hold cells could not be met.
+     - moderate
+     - Each leaf group stays whole within a chain, the groups are walked
+       by place, and one hold cell is budgeted for each crossing, so
+       about 2,300 to 2,500 hold cells are expected.
+     - Runs 10 and 11: the hold cells by the pins that they feed before
+       and after (``make lp-reports``), the scan flush through every
+       chain (``make scan-flush``) and shift-mode hold in sign-off.
+   * - H3
+     - Of the leaf buffers' 3.48 mW, 1.11 mW is switching on the leaf
+       nets, which no buffer size changes. ``BUFx6f`` leaves give about
+       33.04 mW in all, over the goal, ``BUFx8`` leaves 33.43 mW, and
+       ``BUFx2`` leaves reach about 81 ps of clock slew on the largest
+       leaves, over the 60 ps limit.
+     - moderate
+     - ``BUFx4`` leaves, one for each clock gate's group, with ``BUFx12``
+       at the root and trunk, and the leaf area saving counted.
+     - Run 11: sign-off's ``power_mw`` and ``cell_area_um2`` goals and
+       clock slew, and the power table by group before and after
+       (``make lp-reports``).
+   * - H4
+     - At FF a hold cell's delay changes by 3.4 to 4.0 ps per fF of
+       load, against 1.3 ps for ``BUFx2``, so the 1 ps gap between the
+       flow's extraction and sign-off's, measured with buffers, could
+       grow to about 3 ps at a hold-cell endpoint and use the whole
+       3 ps allowance of the 13 ps repair margin.
+     - low
+     - The gap is measured again on a trial build with hold cells, and
+       the round 1 margin is set from that measurement.
+     - Run 10: ``make report-hold-gap`` on the trial build (at most
+       1.7 ps on the copy that the repair reads, 1.1 ps behind a hold
+       cell), hence 12 ps in round 1. Run 11: sign-off hold at FF and
+       the bus coupling check, each at +10 ps or more, and the gap
+       measured again on the release layout.

@@ -75,7 +75,10 @@ at 560 MHz (1785.6 ps). Release 1.2 is a faster grade of release 1.1: it
 runs ``clk`` at 1.2 GHz (833.3 ps) and ``ctl_clk`` at 600 MHz
 (1666.6 ps). Its ports, pins, register map and function, ``SAT_COUNT``
 included, equal those of release 1.1, and every figure in cycles in this
-specification holds for both grades.
+specification holds for both grades. Release 1.3 is release 1.1 laid out
+again for lower power and area, at the clocks of release 1.1. Its ports,
+pins, register map and function equal those of release 1.1 too, and only
+its timing views differ.
 
 Each reset input may be asserted and released at any time. Inside the
 block both edges pass through a two-stage synchronizer in every clock

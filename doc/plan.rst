@@ -924,3 +924,149 @@ grade's constraints with the release 1.0 period left in them, must fail
 sign-off's constraint check. ``make signoff`` builds and signs off
 release 1.0, then release 1.1, then the grade, and stops if the layout
 of release 1.0 or 1.1 differs from its recorded digests.
+
+Release 1.3: power and area recovery
+====================================
+
+Where the power goes
+--------------------
+
+Release 1.1 takes 34.50 mW at the workload: 20.0 mW in the eight register
+files at the 2.5 mW that the specification states for each, and 14.49 mW
+in the standard cells. Sign-off's power table of the release 1.1 layout
+(run 9), grouped by the role of each cell with
+``scripts/report_power_groups.py``, shows where the cells' share goes:
+
+=============  ======  ========  =====  ===========  =====
+Group          Cells   Power     Share  Area         Share
+=============  ======  ========  =====  ===========  =====
+clock buffers  1,103   5.46 mW   37.6%  257.3 um2    3.5%
+registers      7,709   4.99 mW   34.4%  2,809.7 um2  38.5%
+logic          33,709  2.89 mW   19.9%  3,495.6 um2  47.8%
+clock gates    833     0.82 mW   5.6%   218.6 um2    3.0%
+hold buffers   6,626   0.34 mW   2.4%   526.1 um2    7.2%
+all cells      49,980  14.49 mW         7,307.3 um2
+=============  ======  ========  =====  ===========  =====
+
+Every clock buffer of the trees is a ``BUFx12`` (1,088, with 9 SRAM taps
+and 6 balance buffers), and most of the registers' power is internal
+power at the clock pin. The hold buffers are 5,149 ``BUFx2`` and 1,477
+``BUFx4``. ``scripts/report_hold_cells.py`` follows each chain of hold
+buffers to the pins that it feeds:
+
+======================  ======  ======  ======  =========  ==========  ======
+Pins fed                Cells   BUFx2   BUFx4   From the   From read   From
+                                                other      data of a   input
+                                                clock      register    ports
+                                                           file
+======================  ======  ======  ======  =========  ==========  ======
+scan inputs              3,693   3,164     529          0         219      75
+register data            2,107   1,434     673        714         362     483
+register-file inputs        21      20       1          0          21       0
+other logic and mixed      805     531     274        146         339      68
+all                      6,626   5,149   1,477        860         941     626
+======================  ======  ======  ======  =========  ==========  ======
+
+The rest of each row starts at registers of the same clock as its loads.
+A cell counts under the first of the three starts that its path has.
+
+Three stock choices of release 1.0 drive these figures. The clock trees
+are built of ``BUFx12`` alone. The don't-use list that bars cells from
+synthesis also bars the library's hold cells (``HB1xp67`` to
+``HB4xp67``) from hold repair, and the scan chains are stitched by
+placement before the clock trees exist, so almost every scan hop crosses
+from one clock leaf to another and sees the skew between them at FF.
+Last, the radius table's 1,536 constants and its 50 other registers are
+clocked on every ``ctl_clk`` edge, although only a register write or the
+control reset loads them, which falls short of the clock gating that the
+specification asks for throughout.
+
+Levers
+------
+
+Release 1.3 is the release 1.1 function laid out again at 892.8 ps, from
+synthesis on, in ``build/dvf_lp``: the 1.0 RTL with the patches of
+``eco/``, the 1.0 constraints, the 1.0 scripts, and
+``flow/settings_lp.tcl``, which ``flow/settings.tcl`` reads last when the
+release's make names it. Each lever is a setting whose default gives the
+command stream of release 1.0, so releases 1.0, 1.1 and 1.2 still rebuild
+to their digests. The outline, pins, macro placement and orientation,
+power grid and M7 reservation are those of release 1.0, and the pins are
+placed from the release 1.0 abstract as in release 1.2.
+
+- Clock gate for write-loaded registers (``write_gated_registers``).
+  Synthesis turns plain enables into clock gates (826 gates for 5,509
+  bits), but leaves every register whose synchronous reset overrides its
+  enable clocked on every edge. It did so with a power weight, with reset
+  gates, with the reset inputs named and with free register merging as
+  well (see the run record). The registers of the radius table load only
+  on a register write or in reset, so the floorplan step puts all 1,586 of
+  them behind one clock gate whose enable is the write flop or the
+  synchronized control reset (``flow/clock_gates.tcl``). When the gate is
+  closed, neither a write nor a reset is under way and every register
+  would load its own value, so the function is unchanged, and sign-off's
+  equivalence proves the gate as an enable.
+- Leaf buffers (``clock_leaf_buffer``). The trees are built of ``BUFx12``
+  as before, and each buffer that drives registers, one for each clock
+  gate's group and for each cluster of ungated registers, then becomes a
+  ``BUFx4``. A ``BUFx4`` takes a third of the energy of a ``BUFx12`` per
+  cycle and stays within the 60 ps clock slew on the largest leaves; a
+  ``BUFx2`` would not. The SRAM clock taps and the balance between the
+  two trees are chosen after the change.
+- Scan order by clock leaf (``scan_reorder``). Once the trees stand, the
+  chains are stitched again: the registers on one leaf net stay together
+  in one chain, walked from nearest neighbour to nearest neighbour, the
+  leaves are walked by place in columns, and each chain is cut between
+  leaves, on the same 16 port pairs, with a lockup latch where a chain
+  changes clock (``flow/scan_reorder.tcl``). A hop inside a leaf needs no
+  hold cell. A hop between leaves still sees the derate on the unshared
+  gate and leaf buffer, so about one hold cell is expected for each of
+  the roughly 950 hops between leaves.
+- Hold cells (``hold_cells``, ``hold_barred_cells``, ``hold_swap_cell``).
+  The hold cells are freed only for each hold repair and barred again
+  after it, so synthesis and setup repair never place them, and
+  ``BUFx4`` is barred during hold repair. Setup repair mends the hold
+  misses of its own changes with buffers that it picks without regard to
+  the don't-use list, and each new ``BUFx4`` among them becomes an
+  ``HB2xp67``, which delays at least as much. An ``HB4xp67`` gives about
+  38 ps at FF for 0.102 um2, against about 14 ps for 0.073 um2 with a
+  ``BUFx2``.
+- Hold margin of the first repair round (``eco_hold_margins``). The 3 ps
+  above sign-off's 10 ps were measured with buffers. Hold cells are more
+  sensitive to load, so the difference between the flow's extraction and
+  sign-off's was measured again on a trial build with hold cells
+  (``make report-hold-gap``, runs table, run 10): at the 3,695 endpoints
+  under 20 ps it was at most 1.7 ps on the copy that the repair reads,
+  and 1.1 ps behind a hold cell. Round 1 therefore repairs to 12 ps, and
+  round 2 to 11 ps as before.
+
+The constraints are the specification's and do not move: the
+uncertainties, the 40 ps between the clocks, the external delays and
+their zero minimum, and sign-off's 10 ps hold margin. Leakage, about
+0.1 mW at TT, is too small to be a lever.
+
+Goals
+-----
+
+``signoff/dvf_lp.limits.toml`` has every limit of release 1.0 and two
+more goals: ``power_mw`` at most 33.0, the cells' power cut by about 10%,
+and ``cell_area_um2`` at most 7,000. The estimate behind them counted the
+hold cells down from about 6,600 to about 2,300 to 2,500 (about 350 um2
+and 0.27 mW), ``BUFx4`` leaves (1.64 mW and 126 um2) and half of the
+1.08 mW of the radius constants' clocking (0.5 mW and 50 um2), for about
+32.1 mW and 6,780 um2, or about 32.3 mW and 6,840 um2 with the spread of
+a fresh layout of the same function that release 1.2 showed (+0.15 mW,
++56 um2).
+
+Sign-off of release 1.3
+-----------------------
+
+``signoff/dvf_lp.toml`` includes the locked limits and the settings that
+the configurations share, and names ``design_lp.json``, whose clocks are
+those of release 1.1. Its ``frozen`` table compares the ports, pin
+shapes, pin order, outline and the M8 and M9 mesh with the release 1.0
+layout, and its Liberty views, ``func`` and ``shift`` at SS and FF, are
+compared with each rebuild. A planted fault, a committed FF view edited
+by hand, must fail the ``rebuilt`` check. ``make signoff`` builds and
+signs off releases 1.0, 1.1, 1.2 and 1.3, and stops if the layout of
+release 1.0, 1.1 or 1.2 differs from its recorded digests.
