@@ -59,3 +59,23 @@ dvf_eco1,setup_slack_ns,0.042904
 dvf_eco1,synth_cells,39285
 dvf_eco1,timed_endpoints,33916
 dvf_eco1,wire_length_um,301526
+dvf_lp,bench_event_cycles,455
+dvf_lp,bench_fill_cycles,492
+dvf_lp,bench_fill_cycles_mean,451.3
+dvf_lp,bench_fill_cycles_min,416
+dvf_lp,bench_fill_events,24
+dvf_lp,bench_two_bank_fill_cycles,776
+dvf_lp,bench_two_bank_list_exact,1
+dvf_lp,cell_area_um2,6902.83
+dvf_lp,core_area_um2,14808.6
+dvf_lp,die_area_um2,16124.3
+dvf_lp,excepted_endpoints,5856
+dvf_lp,exceptions,10
+dvf_lp,hold_slack_ns,0.012537
+dvf_lp,max_delays_ns,2.9
+dvf_lp,period_ns,0.8928
+dvf_lp,power_mw,31.1744
+dvf_lp,setup_slack_ns,0.035067
+dvf_lp,synth_cells,39285
+dvf_lp,timed_endpoints,33918
+dvf_lp,wire_length_um,299051
