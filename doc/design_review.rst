@@ -500,6 +500,6 @@ port margin, which hold, and kept the four findings below. Runs 10 and
        the round 1 margin is set from that measurement.
      - Run 10: ``make report-hold-gap`` on the trial build (at most
        1.7 ps on the copy that the repair reads, 1.1 ps behind a hold
-       cell), hence 12 ps in round 1. Run 11: sign-off hold at FF and
-       the bus coupling check, each at +10 ps or more, and the gap
-       measured again on the release layout.
+       cell), hence 12 ps in round 1, and again on the release layout
+       (at most 1.7 ps, 1.2 ps behind a hold cell). Run 11: sign-off
+       hold at FF +12.5 ps and the bus coupling check +12.9 ps.

@@ -552,6 +552,62 @@ update loop, worst                          +126.0 ps (SS),       ``make report-
 LEF against release 1.0                     equal                 release 1.2 sign-off
 ==========================================  ====================  ======================
 
+Release 1.3: power and area recovery
+====================================
+
+Release 1.3 is the release 1.1 function laid out again for lower power
+and area, at the clocks of release 1.1: ``clk`` at 1.12 GHz (892.8 ps),
+``ctl_clk`` at 560 MHz (1785.6 ps) and the shift clock at 5 ns. Its
+ports, pins, register map and function, ``SAT_COUNT`` included, equal
+those of release 1.1 (interface specification, section 2), so the chip
+can take it in place of release 1.1:
+
+- The abstract is unchanged, and the release's LEF must equal
+  ``views/dvf.lef``. The macro placement and the power grid are those of
+  release 1.0, and sign-off compares the ports, pin shapes, pin order,
+  outline and the M8 and M9 mesh with the release 1.0 layout.
+- The timing views are new, written by the same rules from the layout of
+  release 1.3. ``make lp-release-views`` copies them to ``views/``, and
+  the release's sign-off compares them with every rebuild.
+- The clocks, the 40 ps between them, the port budgets and the scan
+  ports' 446 ps outside the block are those of release 1.1.
+- The power at the workload is 31.17 mW, of which 20.0 mW for the eight
+  register files, against 34.50 mW for release 1.1, and the static drop
+  1.61% on the worst rail. Both are estimates.
+- The radius table's registers are clocked behind a gate of their own,
+  so the ``ctl_clk`` tree is later than in release 1.1: its mean
+  insertion at SS is 285.9 ps, 10.8 ps more, and its registers' mean
+  arrival lies 19.3 ps after that of ``clk``.
+
+=========  ===========================  ==========================================
+View       File                         Content
+=========  ===========================  ==========================================
+LEF        ``dvf.lef``                  abstract of release 1.0, unchanged
+Liberty    ``dvf_1_3_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_1_3_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
+Liberty    ``dvf_1_3_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_1_3_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+=========  ===========================  ==========================================
+
+The figures of release 1.3 are given below, from run 11 of the runs
+table; ``runs/release_1_3.rst`` compares them with release 1.1.
+
+==========================================  ====================  ======================
+Figure                                      Value                 Source
+==========================================  ====================  ======================
+setup slack, ``func`` SS                    +35.1 ps              release 1.3 sign-off
+hold slack, FF                              +12.5 ps              release 1.3 sign-off
+setup slack, ``shift`` SS                   +1,867 ps             release 1.3 sign-off
+hold slack, ``shift`` FF                    +12.5 ps              release 1.3 sign-off
+bus coupling check                          setup +9.1 ps (SS),   ``make check-bus-timing``
+                                            hold +12.9 ps (FF)
+``clk`` and ``ctl_clk`` skew at SS          34.3 ps, 22.8 ps      ``make report-clock-trees``
+update loop, worst                          +123.0 ps (SS),       ``make report-update-loop``
+                                            +29.7 ps (FF)
+power at the workload                       31.17 mW              release 1.3 sign-off
+LEF against release 1.0                     equal                 release 1.3 sign-off
+==========================================  ====================  ======================
+
 Pin list
 ========
 

@@ -9,6 +9,8 @@ functional mode unless stated. Slacks from placement and global route use
 estimated wires; sign-off slacks use extracted parasitics, 5% derates, 10%
 on the register files and the 40 ps offset between the clocks. Figures
 that rest on the register file's typical-only Liberty are estimates.
+The release runs of each release, with what each release closed and
+what stays open, are collected in ``releases.rst``.
 
 Table
 =====
@@ -40,6 +42,14 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
 9     758c2d2   1.0 and 1.1      +45.8 ps    0         +12.0 ps   0         0      7,363.5     ``grade_1200.rst``
                 rebuilt, 1.2                           (FF)
                 grade sign-off,
+                release
+10    cc32865,  levers as        +35.1 ps    0         +12.5 ps   0         0      6,902.8     ``release_1_3.rst``
+      d877908   settings, 1.3                          (FF)
+                builds, 1.3
+                sign-off
+11    d877908   1.0, 1.1 and     +35.1 ps    0         +12.5 ps   0         0      6,902.8     ``release_1_3.rst``,
+                1.2 rebuilt,                           (FF)                                    ``releases.rst``
+                1.3 sign-off,
                 release
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
@@ -98,6 +108,31 @@ checkout of ``a96cc0b``, ``signoff run signoff/dvf_1200.toml --release``
 gave SIGNOFF PASS with 32 checks passed, among them ``lock``, ``frozen``,
 ``rebuilt`` (5 of 5), the planted fault ``grade_period_left`` and
 ``record`` (22 of 22), in 60 minutes.
+
+Run 10 is the development of release 1.3. In a clean checkout of
+``cc32865``, which makes the levers settings with release 1.0's defaults,
+``make backend``, ``make grade`` and ``make eco1`` on an empty build
+folder rebuilt releases 1.0, 1.2 and 1.1, each equal to its recorded
+digests, in 20 minutes. Five synthesis runs, four builds of release 1.3
+and the hold gap measured on the first of them then set the levers, and
+sign-off of build 4, the release layout, passed every check but
+``record``, which then had no row for the release: 31.17 mW and
+6,902.8 um2 of cells. ``release_1_3.rst`` records each build.
+
+Run 11 is release 1.3. ``make signoff``, run as one command on an empty
+build folder in a clean checkout of ``d877908`` at 8 threads, built
+release 1.0, then the grade and release 1.3 side by side, found releases
+1.0, 1.2 and 1.1 equal to their recorded digests, and gave SIGNOFF PASS
+for ``dvf`` (30 checks passed), ``dvf_eco1`` (31), ``dvf_1200`` (30) and
+``dvf_lp`` (31, among them ``frozen``, ``rebuilt`` 5 of 5, the goals and
+the planted fault), with every own check passed on the four layouts, in
+174 minutes. It recorded the rows of release 1.3 in ``runs/signoff.csv``
+(``8f4f445``), where the other rows came out unchanged. Its release 1.3
+layout equals build 4 of run 10 bit for bit. On the same build folder, in a clean checkout of ``8f4f445``, ``signoff
+run signoff/dvf_lp.toml --release`` gave SIGNOFF PASS with 32 checks
+passed, among them ``lock``, ``frozen``, ``rebuilt`` (5 of 5), the
+planted fault and ``record`` (22 of 22), in 39 minutes.
+``releases.rst`` gives the account.
 
 Checks seen to fail
 ===================
@@ -180,6 +215,22 @@ floorplan, pins from the abstract   the release 1.0 LEF without the pin       ``
                                     ``trk_eoe``                               278``, exit 1
 sign-off ``sdc``, grade's period    the grade's constraints with 892.8 ps     ``clk: 0.8928 ns (at most 0.8333)``,
                                     left in (fault ``grade_period_left``)     caught at the release run
+``make digests-1-2``                the release 1.2 DEF with one byte added   ``digests: the layout in ... differs from
+                                    at its end                                release 1.2``, make stops
+``report_power_groups.py``          release 1.0's power table cut off         ``4 fields, expected 6``; ``20737
+                                    inside a line; cut to 200,000 lines;      instances ... are not in ...``; ``1
+                                    with an instance that the DEF lacks       instances ... are not in ...6_final.def``,
+                                                                              exit 1
+``report_hold_cells.py``            release 1.0's DEF without ``hold3413``;   ``net _17773_ names hold3413, which is no
+                                    cut off before its nets                   component``; ``no complete NETS
+                                                                              section``, exit 1
+``report_flow_power.tcl``           a database that does not exist; the       ``missing file ...``; ``494 instances
+                                    SLVT buffers' Liberty left out            have no Liberty cell``, exit 1
+``report_hold_gap.tcl``             an empty sign-off hold report             ``hold gap: no paths read from ...``,
+                                                                              exit 1
+sign-off ``rebuilt``, 1.3 views     the committed FF view with one            caught in every sign-off of release 1.3
+                                    clock-to-output edited by hand (fault
+                                    ``lp_view_edited``)
 ==================================  ========================================  =============================================
 
 The ECO stage stops on a routing violation after its detailed route. That

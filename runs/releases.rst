@@ -1,0 +1,470 @@
+========
+Releases
+========
+
+.. sectnum::
+
+This record holds the release runs of releases 1.0 to 1.3 of ``dvf``,
+newest first, with the commands and commits that built and judged each
+release layout, their durations, the checks passed and the digests. It
+also gives how each later release is built, what each release closed and
+what stays open. Every run that decided something is listed with its
+figures in the runs table (``README.rst`` in this folder), which names
+the record of each run.
+
+Release 1.3: power and area recovery
+====================================
+
+Release 1.3 is the layout of the release 1.1 function built at commit
+``d877908`` with the power levers of ``flow/settings_lp.tcl``, and judged
+as run 11 of the runs table. Its builds and its figures beside those of
+release 1.1 are in ``release_1_3.rst``, and what it means for the chip is
+given in the integration notes, section 13. The abstract, pins, register
+map and function equal those of release 1.1, and the timing views are
+its own.
+
+Release run
+-----------
+
+Run 11 consisted of the two commands in the table below, and every
+sign-off in it gave SIGNOFF PASS. The first command judged four layouts,
+one to a row, and its time is that of the whole command.
+
+===============================================  ===========  ===================  =============  =========
+Command                                          Checkout     Configuration        Checks passed  Minutes
+===============================================  ===========  ===================  =============  =========
+``make signoff``, release 1.0 rebuilt            ``d877908``  ``dvf.toml``         30             174
+``make signoff``, release 1.1 rebuilt            ``d877908``  ``dvf_eco1.toml``    31
+``make signoff``, release 1.2 rebuilt            ``d877908``  ``dvf_1200.toml``    30
+``make signoff``, release 1.3                    ``d877908``  ``dvf_lp.toml``      31
+``signoff run signoff/dvf_lp.toml --release``    ``8f4f445``  ``dvf_lp.toml``      32             39
+===============================================  ===========  ===================  =============  =========
+
+``make signoff`` ran as one command on an empty build folder in a clean
+checkout of ``d877908``, at 8 threads. It built release 1.0, then the
+grade and release 1.3 side by side, and found the layouts of releases
+1.0 and 1.2 equal to their recorded digests. It signed off release 1.0,
+built the release 1.1 ECO, equal to its digests, and signed off releases
+1.1, 1.2 and 1.3, with every project check passed on all four layouts.
+The command recorded the figures of release 1.3 in ``runs/signoff.csv``
+(commit ``8f4f445``), where the rows of releases 1.0, 1.1 and 1.2 came out
+unchanged.
+
+The layout of release 1.3 that run 11 built equals bit for bit that of
+build 4 in run 10: its digests are ``66474260...`` (DEF) and
+``a72f7280...`` (netlist), and its four timing views equal the committed
+ones.
+
+On the same build folder, in a clean checkout of ``8f4f445``, ``signoff run
+signoff/dvf_lp.toml --release`` gave SIGNOFF PASS at the release bars.
+Its 32 checks passed include ``lock``, ``frozen``, ``rebuilt`` (5 of
+5), the goals on power and cell area, the planted fault
+``lp_view_edited`` and ``record`` (22 of 22).
+
+CI (``.ci/run``, ``make ci``) now also runs the bench of release 1.3 and
+its flow through placement with its checks, equivalence and early
+sign-off. It passed on a clean clone of ``d877908`` in 14 min 6 s,
+against an aim of 20 minutes, while a whole ``make signoff`` ran beside
+it.
+
+Layout
+------
+
+.. image:: ../doc/layout_1_3.png
+
+Routed layout of release 1.3, drawn by ``make lp-layout-image``.
+
+Closed
+------
+
+Release 1.3 closed the items below.
+
+- Each lever is a setting whose default gives the command stream of
+  release 1.0. Run 10 rebuilt releases 1.0, 1.2 and 1.1 at ``cc32865``
+  to their digests, and ``make signoff`` now compares all three.
+- Power at the workload is 31.17 mW against the goal of 33.0 mW
+  (release 1.1: 34.50 mW), and the cell area 6,902.8 um2 against
+  7,000 um2 (release 1.1: 7,307.3 um2).
+- Every target of release 1.1 holds: setup +35.1 ps at SS, hold
+  +12.5 ps at FF and +32.9 ps at SS, the bus coupling check at +9.1 ps
+  of setup and +12.9 ps of hold, the update loop at +123.0 ps and
+  +29.7 ps with no exception, the two trees 19.3 ps apart, 16 chains
+  flushed, SLVT 11.7%, the M7 reservation, a drop of 1.61% and a fill
+  of 492 cycles.
+
+Release 1.2: the 1.2 GHz grade
+==============================
+
+Release 1.2 is the layout of the grade built at commit ``758c2d2`` and
+judged as run 9 of the runs table. Its worst paths before and after, its
+two builds and its figures beside those of release 1.1 are in
+``grade_1200.rst``. What the grade means for the chip is given in the
+integration notes, section 12. The abstract, pins, register map and
+function equal those of release 1.1, and the timing views are the
+grade's own.
+
+Release run
+-----------
+
+Run 9 consisted of the two commands in the table below, both on one
+build folder, and every sign-off in it gave SIGNOFF PASS. The first
+command judged three layouts, one to a row, and its time is that of the
+whole command.
+
+===============================================  ===========  ===================  =============  =========
+Command                                          Checkout     Configuration        Checks passed  Minutes
+===============================================  ===========  ===================  =============  =========
+``make signoff``, release 1.0 rebuilt            ``758c2d2``  ``dvf.toml``         30             111
+``make signoff``, release 1.1 rebuilt            ``758c2d2``  ``dvf_eco1.toml``    31
+``make signoff``, the grade                      ``758c2d2``  ``dvf_1200.toml``    30
+``signoff run signoff/dvf_1200.toml --release``  ``a96cc0b``  ``dvf_1200.toml``    32             60
+===============================================  ===========  ===================  =============  =========
+
+``make signoff`` ran as one command on an empty build folder in a clean
+checkout of ``758c2d2``. It rebuilt releases 1.0 and 1.1, each equal to
+its recorded digests (``eco/release_1_0.sha256`` and
+``eco/release_1_1.sha256``), and signed both off again with every own
+check passed. It then built the grade and gave SIGNOFF PASS for
+``signoff/dvf_1200.toml``. The grade's ``faults`` check does not apply
+there, because its one fault is planted only at a release. Every project
+check passed on all three layouts. The command recorded the grade's
+figures in ``runs/signoff.csv`` (commit ``a96cc0b``), where the rows of
+releases 1.0 and 1.1 came out unchanged.
+
+The layout that run 9 built equals that of the grade's second build, the
+first with the pins taken from the release 1.0 abstract. Its digests are
+``08ffb29d...`` (DEF) and ``0a21635b...`` (netlist), kept in full in
+``eco/release_1_2.sha256``.
+
+On the same build folder, in a clean checkout of ``a96cc0b``, ``signoff
+run signoff/dvf_1200.toml --release`` gave SIGNOFF PASS at the release
+bars. Its 32 checks passed include ``lock``, ``frozen``, ``rebuilt`` (5
+of 5), the planted fault ``grade_period_left`` and ``record`` (22 of
+22).
+
+CI (``.ci/run``, ``make ci``) runs side by side the 1.0 bench, the 1.1
+bench, the grade's bench, and the 1.0 and grade flows through placement
+with their checks, equivalence and early sign-off. It passed on a clean
+clone of ``758c2d2`` in 12 min 16 s, against an aim of 20 minutes, while
+a whole ``make signoff`` ran beside it. It passed again on a clean clone
+of ``e8d50b8`` in 9 min 46 s. The commits between the two change only
+documents and ``runs/signoff.csv``.
+
+Layout
+------
+
+.. image:: ../doc/layout_1_2.png
+   :alt: Routed layout of the 1.2 GHz grade
+   :width: 100%
+
+Routed layout of release 1.2, the 1.2 GHz grade, drawn by ``make
+grade-layout-image``.
+
+Build
+-----
+
+Release 1.2 is built by ``make grade`` (design plan, section 13, and
+``flow/grade_1200.mk``) in the steps below.
+
+- The patches of release 1.1 are applied to a copy in
+  ``build/dvf_1200/src``, which ``design_1200.json`` names with the
+  grade's clocks, so the bench runs at 833.3 ps. A patch of the grade's
+  own would stand in ``grade/``, which the 1.1 build never reads. None
+  was needed.
+- ``constraints/dvf_1200_func.sdc`` sets the grade's period and the scan
+  ports' budget, and reads the 1.0 constraints, which take both from it.
+- The 1.0 scripts build the layout from synthesis on in
+  ``build/dvf_1200/``, with the settings of ``flow/settings_1200.tcl``.
+  Only the grade reads these settings, and they place each pin from the
+  1.0 abstract.
+
+Closed
+------
+
+Release 1.2 closed the items below.
+
+- The grade closes at 833.3 ps with the 1.0 scripts and settings, the
+  pins aside, at its first two builds. Sign-off gives SIGNOFF PASS with
+  setup +45.8 ps at SS, hold +12.0 ps at FF, and every project check
+  passed. The record of run 9 gives the worst paths before (206 endpoints
+  under 0, worst -35.7 ps, on the flow's timer) and after (none under
+  20 ps, worst +35.8 ps), with the hold buffers and SLVT cells on them.
+- Both levers of the plan show without a setting of their own. SLVT rose
+  from 9.7% to 14.2% of cells, on the cones that missed, and 4 of the 5
+  endpoints within 50 ps of setup pass no hold buffer. The fifth is a
+  single-source crossing path that keeps +46.1 ps. The skew stayed at
+  32.4 ps (``clk``), and no retiming was needed.
+- The abstract equals the 1.0 LEF, and sign-off finds the ports, pin
+  shapes, pin order, outline and M8 and M9 mesh equal to those of the 1.0
+  layout. The four Liberty views of the grade are committed and compared
+  with every rebuild.
+- The release 1.1 bench passes unchanged at 833.3 ps, on the RTL and in
+  gatesim on the grade's netlist. The drop is 1.77% at 2.68 mW a macro,
+  and the power rise is split into clock frequency and Vt.
+- One ``make signoff`` rebuilt releases 1.0 and 1.1 equal to their
+  digests and signed both off again, which closes the item that release
+  1.1 was judged on two commands. The digest stop was seen to fail on a
+  DEF and a netlist with one byte changed.
+- The legend of the ECO's picture (section 2.2) names each colour in the
+  picture.
+
+Release 1.1: the SAT_COUNT ECO
+==============================
+
+Release 1.1 is the ECO layout built at commit ``eda67e3`` and judged as
+run 8 of the runs table. Run 9 rebuilt it bit for bit with its one
+``make signoff`` and signed it off again (section 1.1). The ECO itself,
+its cost and the figures before and after are in ``eco1.rst``. What
+changed for the chip is given in the integration notes, section 11. The
+abstract is unchanged, while the register map gains ``SAT_COUNT`` and the
+timing views are written again from the ECO layout, with ``shift`` views
+added.
+
+Release runs
+------------
+
+Run 8 consisted of the four commands in the table below, all on one build
+folder. The first stopped on a make error after the sign-off of release
+1.0, and every sign-off in the table gave SIGNOFF PASS.
+
+===============================================  ===========  ===================  =============  =========
+Command                                          Checkout     Configuration        Checks passed  Minutes
+===============================================  ===========  ===================  =============  =========
+``make signoff``, on an empty build folder       ``d1990cc``  ``dvf.toml``         30             not given
+``make signoff-eco1``                            ``eda67e3``  ``dvf_eco1.toml``    31             37
+``signoff run signoff/dvf_eco1.toml --release``  ``85c67ed``  ``dvf_eco1.toml``    32             51
+``signoff run signoff/dvf.toml --release``       ``85c67ed``  ``dvf.toml``         31             43
+===============================================  ===========  ===================  =============  =========
+
+``make signoff`` ran on an empty build folder in a clean checkout of
+``d1990cc``. It rebuilt release 1.0, whose netlist and DEF equal the
+digests of the release 1.0 layout, and gave SIGNOFF PASS for it, with
+every own check passed and the recorded 1.0 figures unchanged but for
+their last digit. It then stopped at the ECO build on a make error,
+because the ECO stages' build-folder setting reached the 1.0 stamps
+behind ``make eco-start``. Commit ``eda67e3`` fixes it. The runs table
+gives no time for this command.
+
+``make signoff-eco1``, the release 1.1 half of ``make signoff``, then ran
+at ``eda67e3`` on the same build folder. It built the ECO (333 cells
+added, 471 nets rerouted) and gave SIGNOFF PASS for
+``signoff/dvf_eco1.toml``, with ``frozen``, ``equiv``, ``rebuilt`` and
+the goals on cells and nets among its checks. Every own check passed on
+the ECO layout and the patched RTL, and the figures were recorded in
+``runs/signoff.csv`` (commit ``85c67ed``).
+
+On the same build folder, in a clean checkout of ``85c67ed``, ``signoff
+run signoff/dvf_eco1.toml --release`` gave SIGNOFF PASS at the release
+bars. Its 32 checks passed include ``lock``, ``frozen``, ``rebuilt`` (5
+of 5), both planted faults and ``record`` (22 of 22). ``signoff run
+signoff/dvf.toml --release`` then gave SIGNOFF PASS for release 1.0, with
+all six of its planted faults and ``record`` (22 of 22) among its 31
+checks.
+
+Cells added
+-----------
+
+.. image:: ../doc/eco_cells.png
+   :alt: Cells added by the ECO
+   :width: 100%
+
+Cells that the ECO placed over the release 1.0 layout, drawn by ``make
+eco-figure``. The legend in the picture gives the 39 new registers in
+red, the copied and patched logic in orange, scan buffers in blue and the
+repair round's buffers in green, over the start cells in light grey and
+the register files in dark grey.
+
+Build
+-----
+
+Release 1.1 is built from the frozen 1.0 sources by ``make eco1`` (design
+plan, section 12) in the steps below.
+
+- ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a copy in
+  ``build/dvf_eco1/src``, which ``design_eco1.json`` names, so the 1.0
+  configuration keeps judging the 1.0 design with its own bench.
+- ``scripts/eco_map.py`` maps the resynthesized netlist onto the routed
+  1.0 netlist and writes the smallest change that it finds, which it
+  checks by simulation against the resynthesized netlist.
+- ``flow/eco1_apply.tcl`` places, clocks, stitches and routes that change
+  with every start cell locked, and ``flow/eco1_repair.tcl`` repairs only
+  the ends that miss the 1.0 margins.
+- The 1.0 rules then write the final files, the GDS and the ``func``
+  views, and ``make eco-views`` writes the ``shift`` views.
+
+Closed
+------
+
+Release 1.1 closed the items below.
+
+- ``SAT_COUNT`` is specified (interface, section 6.2), predicted by the
+  model and checked by the bench run ``saturation``, on the patched RTL
+  and in gatesim on the ECO netlist. Two faulty patches were seen to fail
+  it.
+- The ECO adds 333 cells and reroutes 471 nets, with no start cell moved,
+  removed or resized, the pins, outline, M8 and M9 unchanged and the 39
+  added clock sinks listed. Its netlist is proved equal to the
+  resynthesized patched RTL. The review of the 1.1 plan (E1 to E5 in the
+  design review) names the run that covers each finding.
+- Every 1.0 target holds on the ECO layout, with the update loop 4.8 ps
+  below its 1.0 margin at SS.
+- The Liberty views of release 1.1 cover the ``shift`` mode too, at SS
+  and FF, and are committed beside the 1.0 views.
+
+Release 1.0
+===========
+
+Release 1.0 is the layout of commit ``f44a7fb``, judged as run 7 of the
+runs table, whose records are ``closure.rst``, ``update_loop.rst`` and
+``fill_time.rst``. Every figure of release 1.0 in the README's table of
+targets comes from run 7. Runs 8 and 9 rebuilt the same layout bit for
+bit and signed it off again.
+
+The RTL and outline of release 1.0 stay frozen (design plan, section 11),
+and the 1.0 sources rebuild the 1.0 layout bit for bit. ``make
+eco-start`` compares the rebuilt netlist and DEF with the digests in
+``eco/release_1_0.sha256`` before every ECO build.
+
+Release run
+-----------
+
+Run 7 consisted of the two commands in the table below, both on one build
+folder. Both gave SIGNOFF PASS.
+
+===============================================  ===========  ===================  =============  =========
+Command                                          Checkout     Configuration        Checks passed  Minutes
+===============================================  ===========  ===================  =============  =========
+``make signoff``, on an empty build folder       ``f44a7fb``  ``dvf.toml``         not given      not given
+``signoff run signoff/dvf.toml --release``       ``c0d2b3e``  ``dvf.toml``         31             34
+===============================================  ===========  ===================  =============  =========
+
+``make signoff`` ran as one command on an empty build folder in a clean
+checkout of ``f44a7fb``, gave SIGNOFF PASS and recorded its figures in
+``runs/signoff.csv`` (commit ``c0d2b3e``). The runs table gives neither
+its check count nor its time. ``signoff run signoff/dvf.toml --release``
+ran on the same build in a clean checkout of ``c0d2b3e``, which adds only
+that record, and gave SIGNOFF PASS at the release bars. Its 31 checks
+passed include ``lock``, ``rebuilt``, all six planted faults and
+``record``, while ``frozen``, ``antenna`` and ``levels`` do not apply.
+
+Closed
+------
+
+Release 1.0 closed the items below.
+
+- The full-size RTL with five lanes passes all sixteen bench runs (in
+  twelve entries, as sign-off allows), on the RTL and on both netlists
+  from four starts, with coverage and mutants in CI. The review table
+  names a covering run for each of R1 to R15.
+- Hold at FF keeps more than the block's 10 ps margin in sign-off and
+  with the chip's buses, after an ECO of 1,595 hold buffers.
+- No buffer sits on a constant net. The 524 tied pins and the 4 constant
+  ports are driven by 528 tie cells.
+- The netlist of the flow is proved equal to the RTL in CI.
+
+Open items
+==========
+
+The items below are open for releases 1.0 to 1.2. Those of release 1.3
+are listed in ``release_1_3.rst``.
+
+- The release runs (``--release``) of releases 1.0 and 1.1 date from
+  run 8, and that of release 1.2 from run 9. Runs 9 and 11 rebuilt their
+  layouts equal to the digests and passed their full sign-offs again,
+  but did not repeat their release runs.
+- Every figure that involves the register files rests on their
+  typical-only Liberty with a 10% derate, and power and drop rest on the
+  specified 2.5 mW per macro (2.68 mW in the grade), so they are
+  estimates. The grade's power split into frequency and Vt is an
+  estimate too. It scales the dynamic power of release 1.1 by the clock
+  and counts the rest as a different layout.
+- The grade's planted fault is caught at the release run only, because
+  sign-off's constraint check takes about 15 minutes on each of the clean
+  and the patched copy.
+- The bus coupling check is a static bound with its own extraction. Every
+  bus wire is taken to switch against every block wire at the worst
+  time, with no timing windows and no noise check. Its timer reads setup
+  at SS about 20 ps lower than sign-off (``tools/README.rst``), so its
+  absolute setup figure is pessimistic.
+- The 13 ps hold margin of the repair rounds, and the 2 ps more on the
+  ECO's own nets, cover the difference between the flow's extraction and
+  sign-off's as seen on trial builds. They are not bounds.
+- The 1.0 Liberty views cover the ``func`` mode only. The 1.1 and 1.2
+  views add ``shift``.
+- DRC passes with 20,068 markers in the grade (19,604 in 1.1, 19,449 in
+  1.0) of the classes that stock ASAP7 blocks also show, which sign-off
+  counts apart.
+
+Weaknesses found and not closed
+===============================
+
+The weaknesses below were found in releases 1.0 to 1.2 and are not
+closed.
+
+- The ECO's mapping matches nets by simulation signatures (16,384
+  patterns, a quarter of them with the read address at word 0x17), so its
+  own check is a simulation. Only sign-off's equivalence proves the
+  result. The first sign-off of an ECO build found such a gap, where the
+  counter's reset had been taken from a net that equals the core reset
+  only with ``scan_mode`` at 0.
+- The bound of 1,000 rerouted nets was set after a first ECO build had
+  read 802, so it is not an independent prediction (design plan, section
+  12.4).
+- A scan hop over 10 um gets a buffer, 34 in all, because balanced chains
+  send some new registers to links up to 170 um away.
+- The 1.1 bench does not reset the control side during a saturating
+  event, whose count the specification leaves open, and checks the wrap
+  at 2^32 in the model only. The other 1.0 runs on 1.1 treat 0x05C as a
+  word that reads 0, which holds only because nothing saturates before
+  they read it.
+- The scan flush covers shifting only, without delays and without
+  capture. The four-state check runs on the RTL, not on a netlist.
+- The M7 check ignores via orientation, and the update-loop report
+  enumerates at most 50 paths into each register input.
+- The repair stages' stop on a routing violation was not seen to fail,
+  because the router left no violation in any trial.
+- In the grade, one endpoint within 50 ps of setup still passes hold
+  buffers. It is a crossing from ``z_binning_q[0]`` on ``ctl_clk`` to the
+  lane's ``z_base[15]`` (five buffers, 120.5 ps, +46.1 ps of setup on the
+  flow's timer), and the ranker paths that were worst in 1.0 pass one and
+  two (+72.0 and +54.0 ps). The hold repair keeps setup slack positive,
+  but nothing moves such buffers to branches of their own.
+- The grade's margins rest on the 1.0 hold margins (10, 13 and 11 ps),
+  which are empirical, and on sign-off's timer reading setup about 10 ps
+  better than the flow's (+45.8 against +35.8 ps).
+- Three mutants of the 1.0 RTL survive, each found by reasoning to change
+  no output. They are the lost reset of the fill-time flag, the stall
+  counter's add of zero, and the start term of the readout's idle output.
+  On the 1.1 RTL the first and the last survive again, and the draw of 30
+  other mutants left none. In the grade's run sign-off proved the
+  fill-time flag's mutant equivalent, so only the start term survives
+  there.
+- A spy dump has no spare bit, so the first dump after a core reset
+  carries no restart flag. Calibration software must discard it itself.
+- The register-file model gives no collision error in the first eight
+  edges of a run, and the bench judges the ports only from the fourth
+  ``ctl_clk`` edge of power-up.
+- The slave takes one read every third ``ctl_clk`` edge, so the bench
+  samples ``STATUS.idle`` every twelve ``clk`` cycles between the
+  end-of-event beat and the last vote write. An idle bit that rises less
+  than about 16 cycles before the last write can pass unseen.
+- The two-bank event's own input stall is not measured. The bench checks
+  that ``STALL_COUNT`` is not 0 after the corner run as a whole.
+- The 1,536 radius constants of the register table, and the 50 other
+  configuration registers of the table, are clocked on every ``ctl_clk``
+  edge, although only a register write or the control reset loads them.
+  Synthesis gates registers with a plain enable, but none whose
+  synchronous reset overrides the enable. This falls short of the clock
+  gating throughout that the specification asks for.
+- Of the 49,647 placed cells of release 1.0, 6,578 (13%) are hold
+  buffers, 5,110 ``BUFx2`` and 1,468 ``BUFx4`` of 522.3 um2 or 7.2% of the
+  cell area, and 3,661 of them sit on scan inputs alone. The stock
+  don't-use list bars the library's hold cells (``HB1xp67`` to
+  ``HB4xp67``), and the chains are stitched before the clock trees exist.
+  Release 1.1 has 6,626 (5,149 ``BUFx2``, 1,477 ``BUFx4``, 526.1 um2).
+  Every clock buffer of the trees is a ``BUFx12`` (1,088), and the clock
+  buffers take 5.40 mW of the 14.37 mW of the cells, taps and balance
+  buffers included. These figures come from sign-off's power table of the
+  release 1.0 layout in run 9, grouped by role with
+  ``scripts/report_power_groups.py``, and from its netlist, grouped with
+  ``scripts/report_hold_cells.py``.
