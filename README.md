@@ -79,7 +79,7 @@ the macros, all power and drop) are estimates.
 | Two-bank event | stalls the input, list exact | 776 cycles, list exact | 776 cycles, list exact | 776 cycles for 1,536 votes, list exact | the same | bench `test=corner` |
 | `SAT_COUNT` | exact after each event, 0 after `rst_n`, kept over `ctl_rst_n` | the 1.1 bench passes, on the RTL and the release netlist | the 1.1 bench passes at 833.3 ps, on the RTL and the grade's netlist | exact in list and spy mode over 4 events, 0 and 448 after the resets | not in 1.0 (reads 0) | bench `test=saturation`, gatesim |
 | ECO size | goals of the plan, section 12.4 | -- (a new layout) | -- (a new layout) | 333 cells added (at most 380), 471 nets rerouted (at most 1,000); 0 start cells moved, removed or resized | -- | sign-off `frozen`, `goals` |
-| Abstract | 1.1 and 1.2 LEF equal to 1.0 | equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout | equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout | equal | -- | sign-off `rebuilt`, `frozen` |
+| Abstract | 1.1, 1.2 and 1.3 LEF equal to 1.0 | equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout | equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout | equal | -- | sign-off `rebuilt`, `frozen` |
 | Lane count | 3 to 5, nearest 50,000 placed cells | 5 lanes, 47,081 placed cells | 5 lanes, 50,083 placed cells | 5 lanes, 49,980 placed cells | 5 lanes, 49,647 placed cells (39,084 synthesized) | [runs/lanes.rst](runs/lanes.rst), sign-off |
 | Outline | 3:2, 54% starting utilization; die at most 16,124.32 um2 | the same die, 62.3% routed | die 155.52 x 103.68 um (16,124.3 um2), 65.5% routed | the same, unchanged | the same, 64.8% routed | goal `die_area_um2` |
 | Scan | 16 chains, clock gating throughout | 16 chains of 477 to 486 flops, stitched by clock leaf, 1 lockup latch, every chain flushed; the radius table behind a clock gate | 16 chains of 481 to 482 flops, 1 lockup latch, every chain flushed | 16 chains of 478 to 483 flops, 1 lockup latch, every chain flushed | 478 to 479 flops | `make scan-flush` |
