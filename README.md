@@ -105,8 +105,8 @@ neither `signoff/pending` nor `tb/pending` exists.
 Closed, each given in full in [runs/releases.rst](runs/releases.rst) and,
 for release 1.3, [runs/release_1_3.rst](runs/release_1_3.rst):
 
-- In release 1.3 every lever is a setting whose default rebuilds releases 1.0, 1.1 and 1.2 to their digests.
-- In release 1.3 power is 31.17 mW (goal 33.0) and cell area 6,902.8 um2 (goal 7,000), with every 1.1 target met.
+- In release 1.3 every lever is a setting whose default rebuilds releases 1.0, 1.1 and 1.2 to their digests (run 10 at `cc32865`, run 11 at `d877908`).
+- In release 1.3 power is 31.17 mW (goal 33.0) and cell area 6,902.8 um2 (goal 7,000), with every 1.1 target met (run 11 at `d877908`, release run at `8f4f445`).
 - In release 1.2 the grade closes at 833.3 ps with the 1.0 scripts, the pins aside.
 - In release 1.2 one `make signoff` rebuilds releases 1.0 and 1.1 equal to their digests.
 - In release 1.1 `SAT_COUNT` is specified and checked, and the ECO of 333 cells moves no start cell.
@@ -115,12 +115,12 @@ for release 1.3, [runs/release_1_3.rst](runs/release_1_3.rst):
 Open, each given in full in section 5 of [runs/releases.rst](runs/releases.rst)
 or in [runs/release_1_3.rst](runs/release_1_3.rst):
 
-- Release 1.3 has 3,828 hold cells, against about 2,300 to 2,500 in the plan: the register data inputs keep one cell each.
+- Release 1.3 has 3,828 hold cells (run 11), against about 2,300 to 2,500 estimated in the plan, which sets no limit on them: the register data inputs keep one cell each (2,214).
 - Synthesis gates no register whose synchronous reset overrides its enable, so the radius table's gate is added in the floorplan step, and the 439 other such registers stay clocked on every edge.
-- In release 1.3 the bus coupling check keeps +9.1 ps of setup at SS, against +23.0 ps in release 1.1.
+- In release 1.3 the bus coupling check keeps +9.1 ps of setup at SS (run 11), against +23.0 ps in release 1.1 (run 8); its limit, 0 ps, is met.
 - The flow's own power estimate is only good for comparing builds at one stage.
 - The release runs of releases 1.0, 1.1 and 1.2 date from runs 8 and 9, and run 11 did not repeat them; it repeated their whole sign-offs.
-- The SRAM clock taps of release 1.3 lead their banks by 43.6 to 51.0 ps, against the 60 ps aimed at, as in release 1.0.
+- The SRAM clock taps of release 1.3 lead their banks by 43.6 to 51.0 ps (run 11), against the 60 ps aimed at, as in release 1.0 (43.5 to 50.4 ps).
 - Figures that involve the register files, and the grade's power split, are estimates.
 - The grade's planted fault is caught at the release run only.
 - The bus coupling check is a static bound, and its setup figure is pessimistic.
