@@ -137,13 +137,14 @@ ci: model
 # the project's own checks. The grade and release 1.3 are built side by
 # side once release 1.0 is, and release 1.1 is the ECO on release 1.0.
 # Each run records its figures in runs/signoff.csv, which later runs are
-# compared with. The layouts of releases 1.0, 1.1 and 1.2 must equal their
+# compared with. The layouts of releases 1.0 to 1.3 must equal their
 # recorded digests, and make stops on a difference. A failed sign-off of
 # one release is reported at the end and does not stop the next.
 signoff: backend
 	@$(MAKE) --no-print-directory digests-1-0
 	@$(MAKE) -j2 --output-sync=target grade lp
 	@$(MAKE) --no-print-directory digests-1-2
+	@$(MAKE) --no-print-directory digests-1-3
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --out $(BUILD)/signoff --record || status=1; \
 	$(MAKE) -k backend-checks four-state scan-flush || status=1; \
@@ -153,8 +154,8 @@ signoff: backend
 	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
-# The digests of the handed-over layouts of releases 1.0, 1.1 and 1.2.
-.PHONY: digests-1-0 digests-1-1 digests-1-2
+# The digests of the handed-over layouts of releases 1.0 to 1.3.
+.PHONY: digests-1-0 digests-1-1 digests-1-2 digests-1-3
 digests-1-0: $(BUILD)/finish.done
 	@cd $(BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_0.sha256 \
 	  || { echo "digests: the layout in $(BUILD) differs from release 1.0"; exit 1; }
@@ -169,6 +170,11 @@ digests-1-2:
 	@cd $(GRADE_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_2.sha256 \
 	  || { echo "digests: the layout in $(GRADE_BUILD) differs from release 1.2"; exit 1; }
 	@echo "== digests: $(GRADE_BUILD) holds the release 1.2 layout"
+
+digests-1-3:
+	@cd $(LP_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_3.sha256 \
+	  || { echo "digests: the layout in $(LP_BUILD) differs from release 1.3"; exit 1; }
+	@echo "== digests: $(LP_BUILD) holds the release 1.3 layout"
 
 # The release 1.1 half alone, on a finished release 1.0 build.
 signoff-eco1:
