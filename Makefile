@@ -22,7 +22,7 @@ SDC_SHIFT := constraints/dvf_shift.sdc
 GRADE_FILES ?=
 FLOW_BASE := flow/settings.tcl flow/common.tcl $(GRADE_FILES)
 FLOW_ENV   = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(PLACE_THREADS) \
-             GRADE_SETTINGS=$(filter flow/%,$(GRADE_FILES))
+             GRADE_SETTINGS="$(filter flow/%,$(GRADE_FILES))"
 
 .PHONY: all synth floorplan place check image equiv early ci-flow clean FORCE
 all: place
@@ -63,7 +63,7 @@ $(BUILD)/synth.done: $(BUILD)/synth.inputs
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
-FLOORPLAN_FILES := $(FLOW_BASE) flow/floorplan.tcl flow/scan_swap.tcl flow/clock_gates.tcl flow/pdn.tcl
+FLOORPLAN_FILES := $(FLOW_BASE) flow/floorplan.tcl flow/scan_swap.tcl flow/clock_gates.tcl flow/spares.tcl flow/pdn.tcl
 
 floorplan: $(BUILD)/floorplan.done
 
@@ -79,7 +79,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
 place: $(BUILD)/place.done
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
-	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl tools/tools.mk,)
+	$(call inputs,$(BUILD)/2_floorplan.def $(SDC_FUNC) $(FLOW_BASE) flow/place.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl flow/scan_procs.tcl tools/tools.mk,)
 
 $(BUILD)/place.done: $(BUILD)/place.inputs
 	$(call step,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)

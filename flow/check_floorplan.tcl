@@ -273,9 +273,11 @@ mark
 set scan_flops 0
 set lockups 0
 set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} { incr spare_flops; continue }
     if {[string match SDF* [$master getName]]} { incr scan_flops; continue }
     if {[regexp {^D[HL]Lx} [$master getName]] && [lockup $inst]} { incr lockups; continue }
     set stage 0
@@ -290,6 +292,7 @@ foreach inst [$block getInsts] {
 }
 require [expr {$scan_flops > 0}] "no scan flops"
 summary "$scan_flops scan flops, $lockups lockup latches, [llength $unscanned] synchronizer stages: [join $unscanned {, }]"
+if {$spare_prefix ne ""} { summary "$spare_flops spare flops" }
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -23,7 +23,7 @@ proc only_instance {pattern} {
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $write_gated_registers {
         if {[string match $pattern $name]} { lappend registers $inst; break }

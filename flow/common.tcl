@@ -248,6 +248,13 @@ proc check_supplies {args} {
     foreach net {VDD VSS} { check_power_grid -net $net {*}$args }
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+proc is_spare {inst} {
+    expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" [$inst getName]]}
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }

@@ -169,10 +169,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # ----------------------------------------------------------------------------
-# Scan flops and power grid
+# Scan flops, clock gates, spare cells and power grid
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/scan_swap.tcl
 if {[llength $write_gated_registers]} { source [file dirname [info script]]/clock_gates.tcl }
+if {$spare_prefix ne ""} { source [file dirname [info script]]/spares.tcl }
 source [file dirname [info script]]/pdn.tcl
 
 # ----------------------------------------------------------------------------

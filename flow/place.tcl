@@ -25,6 +25,11 @@ global_placement -timing_driven -density $place_density
 save_stage 3_1_global
 
 # ----------------------------------------------------------------------------
+# Spare flop clocks
+# ----------------------------------------------------------------------------
+if {$spare_prefix ne ""} { source [file dirname [info script]]/spare_clocks.tcl }
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are stitched by location once cells have their global places.
@@ -66,7 +71,7 @@ proc constant_net_cells {} {
     set pins 0
     set queue {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match TIE* [[$inst getMaster] getName]]} {
+        if {[string match TIE* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             incr ties
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }

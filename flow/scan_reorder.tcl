@@ -24,7 +24,7 @@ source [file join [file dirname [info script]] scan_procs.tcl]
 # repair put on nets which now feed nothing.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![is_spare $inst]} { lappend flops $inst }
 }
 if {![llength $flops]} { error "scan reorder: no scan flops" }
 

@@ -25,7 +25,7 @@ set domains {}
 set enable_source NULL
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^SDF([HL])x} $master -> edge]} continue
+    if {![regexp {^SDF([HL])x} $master -> edge] || [is_spare $inst]} continue
     lassign [clock_root [$inst findITerm CLK]] port inversions
     if {$edge eq "L" || $inversions % 2} {
         error "scan stitch: [$inst getName] takes the falling edge of $port, which a rising-edge chain can't follow"

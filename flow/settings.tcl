@@ -162,11 +162,33 @@ set eco_hold_margins {1 13 2 11}
 set scan_reorder 0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Instances whose names begin with the prefix are spare cells for later
+# metal-only changes, placed and fixed at the floorplan. Scan, the tie and
+# constant-net steps, the clock gates and the repairs leave them alone. An
+# empty prefix places none and excludes nothing.
+set spare_prefix        {}
+
+# Grid clusters at about this pitch in x and y (um) over the rows, and
+# clusters in each bank channel at these fractions of its depth
+set spare_pitch         {}
+set spare_channel_depth {}
+
+# Role and cell of each member of a grid cluster and of a channel cluster
+set spare_grid_cells    {}
+set spare_channel_cells {}
+
+# Inputs of these roles are tied high, all others low.
+set spare_high_roles    {}
+
+# ----------------------------------------------------------------------------
 # Later releases
 # ----------------------------------------------------------------------------
 # The settings of a later layout that differ from these (the 1.2 GHz grade,
-# release 1.3) stand in a file of its own, which GRADE_SETTINGS names and
-# which is read last. The builds of releases 1.0 and 1.1 read none.
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-    source $::env(GRADE_SETTINGS)
+# release 1.3, release 1.4) stand in files of their own, which GRADE_SETTINGS
+# names and which are read last, in order. The builds of releases 1.0 and
+# 1.1 read none.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach file $::env(GRADE_SETTINGS) { source $file }
 }
