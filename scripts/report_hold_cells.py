@@ -22,7 +22,27 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Count the hold repair cells by master and by the pins they feed.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeatable")
+    parser.add_argument("--spare-prefix", help="instance name prefix of the spare cells, which are left out")
     return parser.parse_args()
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spare cells are taken out of the layout before anything is counted, so that
+# their hold cells, tie cells and the tie nets' loads drop out with them.
+def drop_spares(layout, prefix):
+    spares = {name for name in layout.masters if name.startswith(prefix)}
+    for name in spares:
+        del layout.masters[name]
+        layout.pins.pop(name, None)
+    for connections in (layout.loads, layout.drivers):
+        for net in list(connections):
+            kept = [(instance, pin) for instance, pin in connections[net] if instance not in spares]
+            if kept:
+                connections[net] = kept
+            else:
+                del connections[net]
 
 
 # ----------------------------------------------------------------------------
@@ -240,6 +260,8 @@ def main():
     try:
         library = Library(arguments.lef)
         layout = Layout(arguments.def_file, library)
+        if arguments.spare_prefix:
+            drop_spares(layout, arguments.spare_prefix)
         holds = {name for name, master in layout.masters.items() if is_hold(name, master)}
         if not holds:
             raise InputError(f"no hold cells (hold<N> or HB*) in {arguments.def_file}")

@@ -206,11 +206,14 @@ def trace_clocks(layout):
     return buffers, sinks
 
 
-def classify(layout, clock_buffers):
-    """Group of every placed instance: one of GROUPS, macro or physical."""
+def classify(layout, clock_buffers, spare_prefix=None):
+    """Group of every placed instance: one of GROUPS, spares, macro or
+    physical."""
     groups = {}
     for instance, master in layout.masters.items():
-        if PHYSICAL.match(master):
+        if spare_prefix and instance.startswith(spare_prefix):
+            groups[instance] = "spares"
+        elif PHYSICAL.match(master):
             groups[instance] = "physical"
         elif MACRO.match(master):
             groups[instance] = "macros"
@@ -280,7 +283,7 @@ def check_match(layout, powers, tsv_path):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-def summarize(layout, powers, groups, library):
+def summarize(layout, powers, groups, library, names=GROUPS):
     totals = {}
     masters = collections.defaultdict(collections.Counter)
     physical = collections.Counter()
@@ -297,7 +300,7 @@ def summarize(layout, powers, groups, library):
             row[index] += powers[instance][index]
         row[5] += library.areas[master]
         masters[group][short_master(master)] += 1
-    for group in GROUPS + ["macros"]:
+    for group in names + ["macros"]:
         totals.setdefault(group, [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     return totals, masters, physical
 
@@ -306,12 +309,12 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}" if whole else "-"
 
 
-def table_rows(totals, placed):
+def table_rows(totals, placed, names=GROUPS):
     """Rows of the table: name, count, four powers in mW, power share, area,
     area share. Empty fields stay blank."""
-    cells = [sum(totals[group][index] for group in GROUPS) for index in range(6)]
+    cells = [sum(totals[group][index] for group in names) for index in range(6)]
     rows = []
-    for name in GROUPS + ["cells", "macros"]:
+    for name in names + ["cells", "macros"]:
         count, internal, switching, leakage, total, area = cells if name == "cells" else totals[name]
         inside = name != "macros"
         rows.append([name, count, total * 1e3, internal * 1e3, switching * 1e3, leakage * 1e3,
@@ -360,6 +363,7 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeatable")
     parser.add_argument("--csv", help="machine-readable copy of the table")
+    parser.add_argument("--spare-prefix", help="instance name prefix of the spare cells, a group of their own")
     return parser.parse_args()
 
 
@@ -371,13 +375,14 @@ def main():
         powers = read_power(arguments.tsv)
         check_match(layout, powers, arguments.tsv)
         clock_buffers, _ = trace_clocks(layout)
-        groups = classify(layout, clock_buffers)
-        totals, masters, physical = summarize(layout, powers, groups, library)
+        groups = classify(layout, clock_buffers, arguments.spare_prefix)
+        names = GROUPS + ["spares"] if arguments.spare_prefix else GROUPS
+        totals, masters, physical = summarize(layout, powers, groups, library, names)
     except (InputError, OSError) as error:
         sys.exit(f"report_power_groups: {error}")
 
     placed = sum(1 for master in layout.masters.values() if not PHYSICAL.match(master) and not MACRO.match(master))
-    rows, _ = table_rows(totals, placed)
+    rows, _ = table_rows(totals, placed, names)
     print_report(rows, masters, physical, arguments)
     if arguments.csv:
         write_csv(arguments.csv, rows)
