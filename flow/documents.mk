@@ -11,7 +11,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: pin-table floorplan-figure report-clock-trees-ff report-boundary documents
+.PHONY: pin-table floorplan-figure spare-figure report-clock-trees-ff report-boundary documents
 
 documents: pin-table floorplan-figure
 
@@ -28,6 +28,13 @@ pin-table: $(BUILD)/finish.done
 floorplan-figure: $(BUILD)/finish.done
 	$(PYTHON_EXE) scripts/floorplan_figure.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --settings flow/settings.tcl --source "layout of commit $(LAYOUT_COMMIT)" --out doc/floorplan.png
+
+# ----------------------------------------------------------------------------
+# Spare clusters of release 1.4
+# ----------------------------------------------------------------------------
+spare-figure: $(SPARE_BUILD)/finish.done
+	$(PYTHON_EXE) scripts/spare_figure.py --def $(SPARE_BUILD)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --spares views/dvf_1_4_spares.csv --source "layout of commit $(LAYOUT_COMMIT)" --out doc/spares_1_4.png
 
 # ----------------------------------------------------------------------------
 # Clock trees at FF and slack at the ports
