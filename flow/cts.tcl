@@ -91,7 +91,9 @@ report_cts -out_file $build_dir/reports/cts_trees.rpt
 # trees below are measured after it.
 if {$clock_leaf_buffer ne ""} {
     set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+    if {$clock_leaf_large_buffer ne ""} { set large_master [[ord::get_db] findMaster $clock_leaf_large_buffer] }
     set leaves 0
+    set large_leaves 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $clock_tree_buffer} continue
         set net [[$inst findITerm Y] getNet]
@@ -103,10 +105,18 @@ if {$clock_leaf_buffer ne ""} {
             }
         }
         if {!$registers} continue
+        if {$clock_leaf_large_buffer ne "" && $registers > $clock_leaf_large_sinks} {
+            $inst swapMaster $large_master
+            incr large_leaves
+            continue
+        }
         $inst swapMaster $leaf_master
         incr leaves
     }
     puts "clock leaves: $leaves leaf buffers are $clock_leaf_buffer"
+    if {$clock_leaf_large_buffer ne ""} {
+        puts "clock leaves: $large_leaves leaf buffers of more than $clock_leaf_large_sinks registers are $clock_leaf_large_buffer"
+    }
 }
 
 estimate_parasitics -placement

@@ -136,6 +136,11 @@ set port_buffer      BUFx2_ASAP7_75t_L
 set clock_tree_buffer BUFx12_ASAP7_75t_L
 set clock_leaf_buffer {}
 
+# A leaf of more registers than this takes the larger cell in place of the
+# leaf buffer, for the clock slew limit. None does by default.
+set clock_leaf_large_buffer {}
+set clock_leaf_large_sinks  {}
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------

@@ -35,3 +35,14 @@ set spare_channel_cells {
     hold4 HB4xp67_ASAP7_75t_L
     tielo TIELOx1_ASAP7_75t_L   tiehi TIEHIx1_ASAP7_75t_L
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The radius table's registers pack denser around the clusters, and the
+# tree builder gave its gated tree 38 leaves of 38 to 45 registers, which
+# reached 62.4 ps of clock slew at TT in sign-off as BUFx4. Release 1.3's
+# largest leaf had 36 registers and 49.7 ps. A BUFx6f on those leaves gave
+# 46.0 ps in the flow's estimate at TT.
+set clock_leaf_large_buffer BUFx6f_ASAP7_75t_L
+set clock_leaf_large_sinks  36
