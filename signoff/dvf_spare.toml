@@ -51,3 +51,12 @@ built     = "$build/dvf_shift_ff.lib"
 [[rebuilt]]
 committed = "views/dvf_1_4_spares.csv"
 built     = "$build/spare_list.csv"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A committed spare list whose clock leaf of one spare flop was edited by
+# hand no longer equals the list that the layout gives.
+[[fault]]
+patch   = "tests/faults/spare_list_edited.patch"
+fails   = "rebuilt"
