@@ -79,3 +79,23 @@ dvf_lp,setup_slack_ns,0.035067
 dvf_lp,synth_cells,39285
 dvf_lp,timed_endpoints,33918
 dvf_lp,wire_length_um,299051
+dvf_spare,bench_event_cycles,455
+dvf_spare,bench_fill_cycles,492
+dvf_spare,bench_fill_cycles_mean,451.3
+dvf_spare,bench_fill_cycles_min,416
+dvf_spare,bench_fill_events,24
+dvf_spare,bench_two_bank_fill_cycles,776
+dvf_spare,bench_two_bank_list_exact,1
+dvf_spare,cell_area_um2,7059.42
+dvf_spare,core_area_um2,14808.6
+dvf_spare,die_area_um2,16124.3
+dvf_spare,excepted_endpoints,5856
+dvf_spare,exceptions,10
+dvf_spare,hold_slack_ns,0.012474
+dvf_spare,max_delays_ns,2.9
+dvf_spare,period_ns,0.8928
+dvf_spare,power_mw,31.7703
+dvf_spare,setup_slack_ns,0.02504
+dvf_spare,synth_cells,39285
+dvf_spare,timed_endpoints,33918
+dvf_spare,wire_length_um,304197
