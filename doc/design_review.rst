@@ -503,3 +503,82 @@ port margin, which hold, and kept the four findings below. Runs 10 and
        cell), hence 12 ps in round 1, and again on the release layout
        (at most 1.7 ps, 1.2 ps behind a hold cell). Run 11: sign-off
        hold at FF +12.5 ps and the bus coupling check +12.9 ps.
+
+Review of the release 1.4 plan
+==============================
+
+Release 1.4 is release 1.3 with spare cell clusters placed and fixed at
+the floorplan (*KLODZKO-DVF displaced-vertex finder: design plan*,
+section 15). The plan was reviewed once, against the requirements, the
+whole plan, the release 1.3 implementation and sign-off's description of
+its checks. The review timed a spare flop with a tied clock in the static
+timer and checked the cluster area against the library's LEF, and kept
+the five findings below. Runs 12 and 13 are those of the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare ``SDFHx1`` whose clock pin is tied low is reported by the
+       timer's setup check as an unclocked register pin, so sign-off's
+       constraint check fails in ``func`` and ``shift`` at every corner,
+       in CI's early sign-off and in the full run.
+     - serious
+     - Each spare flop's clock pin is on the nearest ungated leaf of the
+       clock of the logic around it, with its data, scan input and scan
+       enable tied. The trees balance the spare flops.
+     - Runs 12 and 13: sign-off of ``dvf_spare`` in both modes, the
+       constraint check passing with the 146 spare flops in, early and
+       full; the spare list with each spare flop's leaf.
+   * - S2
+     - The placement stitch and the scan reorder take every scan flop and
+       stop when a spare flop's clock traces to no port, and placement
+       stops on the inverters, ``BUFx4`` and hold cells on tie nets. A
+       settings file of release 1.4 alone cannot get past them, and
+       editing the scripts moves releases 1.0 to 1.3 off their digests.
+     - serious
+     - The spare placement and each exclusion become settings whose
+       empty defaults give the release 1.0 command stream, landed alone
+       before any spare is placed.
+     - Run 12: releases 1.0, 1.2, 1.3 and 1.1 rebuilt at the commit
+       that added the settings, each equal to its digests. Run 13:
+       ``make signoff`` compared all four digests before signing off
+       release 1.4.
+   * - S3
+     - With clusters barred from the bank channels, about two thirds of
+       each channel, where the update-loop registers and the SRAM input
+       hold cells sit, is beyond reach, and on a 14 um grid the middle
+       of each square is already 14 um from its cluster.
+     - serious
+     - Two smaller clusters in each bank channel, about 70 on the grid
+       elsewhere, and a reach of at most 15 um in x plus y.
+     - Runs 12 and 13: the spare report's largest distance from a cell
+       to a cluster, and its failure on a layout with the clusters of
+       one channel removed.
+   * - S4
+     - Release 1.1 needed 48 hold buffers for 39 flops and 211 gates,
+       38 on existing endpoints whose capture leaves took new sinks. A
+       change of 4 flops and 30 gates needs 6 to 10 delay cells in one
+       place, against one ``HB2xp67`` and one ``BUFx4`` for each cluster.
+     - serious
+     - Each cluster holds three hold cells (``HB1xp67``, ``HB2xp67``,
+       ``HB4xp67``) beside its ``BUFx4``.
+     - Runs 12 and 13: the spare report's distance from any register to
+       its third nearest spare hold cell.
+   * - S5
+     - A ``BUFx4`` leaf gains about 1.9 ps of slew at TT and 0.6 ps of
+       delay at FF for each fF of load. Four new sinks on one leaf take a
+       49.7 ps leaf to about 68 ps, and a metal-only change cannot size
+       the leaf.
+     - moderate
+     - Spare flops are clocked in the base layout. A change may add at
+       most one clock sink to a leaf, and only to a leaf under 52 ps.
+     - The integration notes' rules for a metal-only change; the spare
+       report's slew at TT of each leaf that carries a spare flop (run
+       13); the clock slew of each later change's sign-off.

@@ -78,7 +78,9 @@ included, equal those of release 1.1, and every figure in cycles in this
 specification holds for both grades. Release 1.3 is release 1.1 laid out
 again for lower power and area, at the clocks of release 1.1. Its ports,
 pins, register map and function equal those of release 1.1 too, and only
-its timing views differ.
+its timing views differ. Release 1.4 is release 1.3 with spare cells for
+later metal-only changes, with the same ports, pins, register map,
+function and clocks, its own timing views and a list of its spare cells.
 
 Each reset input may be asserted and released at any time. Inside the
 block both edges pass through a two-stage synchronizer in every clock

@@ -1070,3 +1070,179 @@ compared with each rebuild. A planted fault, a committed FF view edited
 by hand, must fail the ``rebuilt`` check. ``make signoff`` builds and
 signs off releases 1.0, 1.1, 1.2 and 1.3, and stops if the layout of
 release 1.0, 1.1 or 1.2 differs from its recorded digests.
+
+Release 1.4: spare cells
+========================
+
+Releases 1.0 to 1.3 carry no spare cells, so any change of function needs
+new base layers, as release 1.1 did with 333 new cells and moved fill.
+Release 1.4 is release 1.3 with spare cell clusters placed and fixed at the
+floorplan, so that a later fix changes only metal and via layers. It is the
+release 1.1 function laid out again at 892.8 ps in ``build/dvf_spare``,
+from the same sources, bench, register map and clocks, with the outline,
+pins, macro placement, power grid and M7 reservation of release 1.0 and the
+settings of release 1.3. ``flow/settings_spare.tcl`` is read after
+``flow/settings_lp.tcl`` and by no earlier release. The abstract equals
+``views/dvf.lef``, so the chip can take release 1.4 in place of release
+1.3. No RTL change is planned.
+
+The scripts of release 1.0 take every scan flop into the chains, trace
+every register's clock to a port and stop on buffers and inverters on
+constant nets, so spare cells would stop them. As for release 1.3, the
+spare placement and each exclusion that the spares need first became
+settings whose empty defaults give the release 1.0 command stream
+(``spare_prefix`` and the settings after it in ``flow/settings.tcl``).
+With a prefix set, the floorplan places the clusters
+(``flow/spares.tcl``), placement clocks the spare flops
+(``flow/spare_clocks.tcl``), and the scan stitch and reorder, the radius
+table's clock gate, the constant-net count and the floorplan check leave
+the spares out. The repairs are kept off them by don't-touch on the cells
+and their tie nets, and the reports by role take ``--spare-prefix``.
+
+What the spares must serve
+--------------------------
+
+The change expected after release 1.4 is a metal-only fix of a small
+control or status function in one unit: about 30 gates, up to 4 registers
+and one new read path through the AXI read multiplexer. Release 1.1, a
+change of 39 flops and 211 gates, needed 48 hold buffers, 38 of them on
+existing endpoints whose capture leaves took new sinks. Scaled by the
+gates (48 x 30 / 211 = 7) or by the flops (48 x 4 / 39 = 5) and allowing
+for the spread, a change of the expected size needs about 6 to 10 delay
+cells where it lands. The spare set is sized for such a change anywhere
+in the block, inside the bank channels too, and for a few gates of setup
+or hold repair beside any register: within 15 um of any cell, counted in
+x plus y, stand the ten logic gates, two flops and three hold cells of
+one cluster, and the next clusters are one pitch further.
+
+Spare set
+---------
+
+A grid cluster holds the 17 cells below. A channel cluster holds the same
+without the ``XOR2`` and the ``BUFx4``, 15 cells. The small drive
+strengths keep a cluster near 1.8 um2, and an ECO that needs more drive
+uses the ``BUFx4`` or two gates in parallel.
+
+=========  ===================  =====  ============  ===================
+Role       Cell                 Count  Area (um2)    Inputs tied
+=========  ===================  =====  ============  ===================
+flop       ``SDFHx1``           2      0.729         D, SI, SE low
+inverter   ``INVx1``            2      0.087         low
+nand       ``NAND2xp5``         2      0.117         high
+nor        ``NOR2xp33``         2      0.117         low
+aoi        ``AOI22xp5``         1      0.087         high
+oai        ``OAI22xp5``         1      0.087         high
+xor        ``XOR2xp5``          1      0.131         low
+buffer     ``BUFx4``            1      0.102         low
+hold       ``HB1xp67``,         3      0.233         low
+           ``HB2xp67``,
+           ``HB4xp67``
+ties       ``TIELOx1``,         2      0.087         -
+           ``TIEHIx1``
+grid       all                  17     1.779
+channel    without xor, buffer  15     1.545
+=========  ===================  =====  ============  ===================
+
+Every spare input but a flop's clock is on its own cluster's tie net
+(``spare_<cluster>_lo`` or ``_hi``), and every output is open. Instances
+are named ``spare_<cluster>_<role>``, with grid clusters ``gCCrRR`` by
+column and row and channel clusters ``ch<bank>a`` (open end) and
+``ch<bank>b`` (closed end).
+
+The grid divides the core (149.04 x 99.36 um) into 11 columns and 7 rows,
+13.55 by 14.19 um, with a cluster at the middle of each cell of the grid.
+Of the 77 points, the 8 in the bank channels and the 4 between the two
+abutting macros of the middle banks are dropped, and the 8 that fall on an
+outer macro move out of its halo to the nearer side in x, where they
+cover the macros' flanks. That leaves 65 grid clusters. Each bank channel
+(14.04 um wide, 33.6 um deep) has two clusters on its centre line, at a
+quarter and three quarters of its depth from the open end, 8 in all. The
+73 clusters hold 1,225 cells and 128.0 um2, 146 of them flops.
+
+A cluster takes two rows, its members in turn on each, centred on its
+point and stepped past taps. It is placed before global placement,
+``FIXED``, with don't-touch on its cells and tie nets, so placement, the
+clock trees, the scan reorder and the repair rounds work around it and
+never move, size or use it. Rows are cut at the macros' halos, so no
+cluster enters one.
+
+Reach. The farthest point of a grid cell from its cluster's middle is
+13.55 / 2 + 14.19 / 2 = 13.9 um away, less half a cluster's width (about
+1.6 um) to its nearest member. In a channel, a cell at the halo edge at
+mid-depth lies 8.4 um in y and about 4.3 um in x from the nearer cluster.
+The project's spare report measures the reach on the layout, and it must
+stay within 15 um.
+
+Clocking
+--------
+
+Sign-off's constraint check counts a flop with a tied clock as an
+unclocked register, so every spare flop is clocked. The floorplan puts
+its clock pin on ``clk``. Once the logic has its global places, each
+spare flop moves to the clock port of its nearest register, ahead of any
+clock gate, which gives ``ctl_clk`` beside the AXI slave and the radius
+table and ``clk`` elsewhere. The tree builder then puts it on an ungated
+leaf of that clock and balances it like any other sink, and the leaf
+becomes a ``BUFx4`` with the others. No path ends at a spare flop, since
+its inputs are tied, so it needs no hold repair. The spare flops are not
+on the scan chains; the 16 chains, their ports and the lockup latch are
+as in release 1.3.
+
+With the clusters in place, the tree builder gave the radius table's
+gated tree 38 leaves of 38 to 45 registers, where release 1.3 had 53 of
+at most 36, and as ``BUFx4`` those leaves reached 62.4 ps of clock slew at
+TT in sign-off, over the 60 ps limit. A leaf of more than 36 registers
+therefore takes a ``BUFx6f`` (``clock_leaf_large_buffer`` and
+``clock_leaf_large_sinks``, empty in earlier releases). The gated tree
+toggles only on a register write or in reset, so the larger cell costs
+almost no power.
+
+Area and power
+--------------
+
+The spares take 128.0 um2, 1.8% of the cells. The area goal is release
+1.3's 7,000 um2 plus 150 um2 for about 140 um2 of spares, 7,150 um2.
+Release 1.3 read 6,902.8 um2, so about 7,030 um2 is expected, with the
+spread of a fresh layout (about 60 um2). A spare flop's clock pin costs
+about 0.5 uW, 0.07 mW for the 146, and their leaf buffers and wire about
+as much again, for about 31.3 mW against release 1.3's 31.17 mW and the
+goal of 33.0 mW.
+
+Rules of a metal-only change
+----------------------------
+
+A change that uses spares keeps the base layers: every cell with its
+place and orientation, the fill and the taps. It changes only metal and
+via layers, and sign-off's ``frozen`` check with ``base_layers`` against
+the release 1.4 layout must pass.
+
+- Claim spares from the spare list (``views/dvf_1_4_spares.csv``),
+  nearest cluster first. A claimed input leaves its tie net, and a
+  claimed output joins its load. Unused spares stay tied.
+- A ``BUFx4`` leaf gains about 1.9 ps of slew at TT for each fF of load
+  and a metal-only change cannot size it, so a change may add at most one
+  clock sink to a leaf, and only to a leaf whose slew is under 52 ps at
+  TT, against the 60 ps limit. A spare flop is a sink on its leaf
+  already. Moved to another leaf of the same clock, it counts as a new
+  sink there.
+- A used spare flop is stitched by metal into the nearest chain of its
+  clock, between two flops of its own leaf where possible, and the chain
+  table and the scan flush follow.
+- Hold misses of the change are mended with the cluster's hold cells and
+  ``BUFx4``, and setup misses with its gates; no existing cell is sized.
+
+Sign-off of release 1.4
+-----------------------
+
+``signoff/dvf_spare.toml`` includes the locked limits and the shared
+settings, names ``design_spare.json`` (the release 1.1 sources at
+892.8 ps), and compares the ports, pin shapes, pin order, outline and the
+M8 and M9 mesh with the release 1.0 layout. Equivalence and the RTL check
+compare the netlist with its spares. Sign-off's structure check reports
+nothing on the spares' open outputs and tied inputs, and an allow entry
+that names them fails as matching no finding, so the configuration lists
+none. The Liberty views of release 1.4, ``func`` and ``shift`` at SS and
+FF, and the spare list are committed and compared at each rebuild.
+``make signoff`` builds and signs off releases 1.0 to 1.4, and stops if
+the layout of release 1.0, 1.1, 1.2 or 1.3 differs from its recorded
+digests.
