@@ -14,7 +14,7 @@ LP_CONFIG   := signoff/dvf_lp.toml
 LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) RTL_DIR=$(LP_SRC)/rtl GRADE_FILES="$(LP_SETTINGS)" SIGNOFF_CONFIG=$(LP_CONFIG)
 
 .PHONY: lp-sources lp lp-place lp-ci-flow lp-bench lp-views lp-release-views lp-checks signoff-lp \
-        lp-layout-image lp-reports flow-power report-hold-gap
+        lp-layout-image lp-reports flow-power report-hold-gap report-hold-leaves
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -128,6 +128,17 @@ report-hold-gap: $(BUILD)/bus_spef.done
 	  DESIGN_SPEF=$(BUILD)/6_final.spef BUS_MIN_SPEF=$(BUILD)/6_final_bus_min.spef \
 	  $(PNR_RUN) scripts/report_hold_gap.tcl 2>&1 | grep -v '^\[\|^read\|^generated' > $(BUILD)/reports/hold_gap.rpt; \
 	  status=$${PIPESTATUS[0]}; grep '^hold gap' $(BUILD)/reports/hold_gap.rpt; exit $$status
+
+# Register data inputs behind hold cells at FF, by launch and capture
+# leaf. HOLD_LEAVES_SPEF can name sign-off's FF extraction instead.
+HOLD_LEAVES_SPEF ?= $(BUILD)/6_final.spef
+
+report-hold-leaves: $(BUILD)/finish.done
+	@mkdir -p $(BUILD)/reports
+	@DESIGN_SPEF=$(HOLD_LEAVES_SPEF) HOLD_LEAVES_TSV=$(BUILD)/reports/hold_leaves.tsv \
+	  $(FLOW_ENV) $(PNR_RUN) scripts/report_hold_leaves.tcl 2>&1 | grep -v '^\[\|^read\|^generated' \
+	  > $(BUILD)/reports/hold_leaves.rpt; \
+	  status=$${PIPESTATUS[0]}; cat $(BUILD)/reports/hold_leaves.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture
