@@ -608,6 +608,112 @@ power at the workload                       31.17 mW              release 1.3 si
 LEF against release 1.0                     equal                 release 1.3 sign-off
 ==========================================  ====================  ======================
 
+Release 1.4: spare cells
+========================
+
+Release 1.4 is release 1.3 with spare cells for later metal-only changes,
+at the clocks of release 1.1. Its ports, pins, register map and function,
+``SAT_COUNT`` included, equal those of release 1.1, so the chip can take
+it in place of release 1.3:
+
+- The abstract is unchanged, and the release's LEF must equal
+  ``views/dvf.lef``. Sign-off compares the ports, pin shapes, pin order,
+  outline and the M8 and M9 mesh with the release 1.0 layout.
+- The timing views are its own (``make spare-release-views``), compared
+  with every rebuild.
+- The spare list ``views/dvf_1_4_spares.csv`` is a hand-off view, written
+  from the layout (``scripts/spare_list.tcl``) and compared with every
+  rebuild. It gives each spare's instance, cell, lower-left corner in um,
+  orientation and cluster, and for a spare flop its clock leaf net and
+  the buffer that drives it.
+- The power at the workload is 31.77 mW, of which 20.0 mW for the eight
+  register files and 0.18 mW for the spares, and the static drop 1.57% on
+  the worst rail. Both are estimates.
+
+=========  ===========================  ==========================================
+View       File                         Content
+=========  ===========================  ==========================================
+LEF        ``dvf.lef``                  abstract of release 1.0, unchanged
+Liberty    ``dvf_1_4_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_1_4_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
+Liberty    ``dvf_1_4_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_1_4_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+spares     ``dvf_1_4_spares.csv``       1,225 spare cells in 73 clusters
+=========  ===========================  ==========================================
+
+Spare set
+---------
+
+The 73 clusters stand as the figure below shows: 65 on a grid of about
+14 um over the rows and two on the centre line of each bank channel, at
+a quarter and three quarters of its depth. Every placed cell lies within
+13.0 um, in x plus y, of a cluster. Each grid cluster holds two
+``SDFHx1``, two each of ``INVx1``, ``NAND2xp5`` and ``NOR2xp33``, one
+``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5`` and ``BUFx4``, the hold cells
+``HB1xp67``, ``HB2xp67`` and ``HB4xp67``, and one ``TIELOx1`` and one
+``TIEHIx1``. A channel cluster holds the same without the ``XOR2xp5`` and
+the ``BUFx4``. Spare names are ``spare_<cluster>_<role>``, for example
+``spare_g05r03_nand1`` or ``spare_ch2a_flop0``.
+
+.. figure:: spares_1_4.png
+   :width: 100%
+
+   Spare clusters of release 1.4 (``make spare-figure``), with the spare
+   flops by clock and the 15 um reach around three clusters.
+
+Each spare input is on its cluster's tie net, ``spare_<cluster>_lo`` or
+``spare_<cluster>_hi``: the flops' D, SI and SE, the inverters, NORs,
+XOR, buffer and hold cells low, the NANDs, AOI and OAI high. Every spare
+output is open. The 146 spare flops are clocked, on 27 ungated leaves
+(108 on ``clk``, 38 on ``ctl_clk`` beside the AXI slave and the radius
+table), so the trees balance them and sign-off counts no register
+unclocked. They are on no scan chain.
+
+Metal-only changes
+------------------
+
+A change on release 1.4 keeps the base layers: every cell with its place
+and orientation, the fill and the taps stay, and only metal and via layers
+change. Its sign-off adds ``base_layers`` to the ``frozen`` table against
+the release 1.4 layout.
+
+- A change claims spares from the spare list, nearest cluster first. A
+  claimed input is taken off its tie net and joined to its new driver,
+  and a claimed output to its loads. Spares that are not claimed stay
+  tied and open.
+- A new clock sink goes only on a leaf whose slew at TT is under 52 ps,
+  and a leaf takes at most one, because a ``BUFx4`` leaf gains about
+  1.9 ps of slew at TT for each fF and a metal-only change cannot size
+  it. The leaves of the spare flops read 21.5 to 48.5 ps at TT
+  (``make spare-report``). A spare flop is a sink on its leaf already;
+  moved to another leaf of the same clock it counts as a new sink there.
+- A used spare flop is stitched by metal into the nearest chain of its
+  clock, and the chain table and the scan flush follow.
+- Hold misses of the change are mended with the cluster's hold cells and
+  ``BUFx4``, and setup misses with its gates. No existing cell is sized.
+
+The figures of release 1.4 are given below, from run 13 of the runs
+table; ``runs/release_1_4.rst`` compares them with release 1.3.
+
+==========================================  ====================  ======================
+Figure                                      Value                 Source
+==========================================  ====================  ======================
+setup slack, ``func`` SS                    +25.0 ps              release 1.4 sign-off
+hold slack, FF                              +12.5 ps              release 1.4 sign-off
+setup slack, ``shift`` SS                   +1,727 ps             release 1.4 sign-off
+hold slack, ``shift`` FF                    +12.5 ps              release 1.4 sign-off
+bus coupling check                          setup +8.9 ps (SS),   ``make check-bus-timing``
+                                            hold +13.0 ps (FF)
+``clk`` and ``ctl_clk`` skew at SS          34.2 ps, 17.6 ps      ``make report-clock-trees``
+``ctl_clk`` mean after ``clk``              17.9 ps               ``make report-clock-trees``
+clock slew at TT                            47.4 ps               release 1.4 sign-off
+update loop, worst                          +127.4 ps (SS),       ``make report-update-loop``
+                                            +28.4 ps (FF)
+power at the workload                       31.77 mW              release 1.4 sign-off
+largest distance to a spare cluster         13.0 um               ``make spare-report``
+LEF against release 1.0                     equal                 release 1.4 sign-off
+==========================================  ====================  ======================
+
 Pin list
 ========
 
