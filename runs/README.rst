@@ -51,6 +51,14 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
                 1.2 rebuilt,                           (FF)                                    ``releases.rst``
                 1.3 sign-off,
                 release
+12    fda4cf4,  spares as        +25.0 ps    0         +12.5 ps   0         0      7,059.4     ``release_1_4.rst``
+      f3920d7   settings, 1.4                          (FF)
+                builds, 1.4
+                sign-off
+13    ab2a014   1.0 to 1.3       +25.0 ps    0         +12.5 ps   0         0      7,059.4     ``release_1_4.rst``,
+                rebuilt, 1.4                           (FF)                                    ``releases.rst``
+                sign-off,
+                release
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
@@ -133,6 +141,39 @@ run signoff/dvf_lp.toml --release`` gave SIGNOFF PASS with 32 checks
 passed, among them ``lock``, ``frozen``, ``rebuilt`` (5 of 5), the
 planted fault and ``record`` (22 of 22), in 39 minutes.
 ``releases.rst`` gives the account.
+
+Run 12 is the development of release 1.4. In a clean checkout of
+``fda4cf4``, which makes the spares and their exclusions settings with
+empty defaults, ``make backend``, ``make grade lp`` and ``make eco1`` on
+an empty build folder rebuilt releases 1.0, 1.2, 1.3 and 1.1, each equal
+to its recorded digests, in 1,064 s. Build 1 of release 1.4 failed only
+sign-off's clock slew (62.4 ps at TT on the radius table's gated leaves)
+and ``record``, which then had no row. Build 2, with ``BUFx6f`` on the
+leaves of more than 36 registers, gave SIGNOFF PASS with 31 checks
+passed and recorded its row: 31.77 mW and 7,059.4 um2 of cells; its
+layout has the digests ``a937e1cc...`` (DEF) and ``77962c19...``
+(netlist). A release run on a copy of build 2 was ended by a machine stop
+before its mutants, and decided nothing. ``release_1_4.rst`` records each
+build.
+
+Run 13 is release 1.4. ``make signoff``, run as one command on an empty
+build folder in a clean checkout of ``ab2a014`` at 8 threads, built
+release 1.0, then the grade and release 1.3 side by side. It found
+releases 1.0, 1.2, 1.3 and 1.1 equal to their recorded digests, then
+built release 1.4. It gave SIGNOFF PASS for ``dvf`` (30 checks passed),
+``dvf_eco1`` (31), ``dvf_1200`` (30), ``dvf_lp`` (31) and ``dvf_spare``
+(31). The ``dvf_spare`` checks include ``frozen``, ``rebuilt`` 6 of 6,
+the goals and the planted fault. Every own check passed on the five
+layouts, and so did the spare report. The command took 244 minutes, with
+other work beside it. Its rows of ``runs/signoff.csv`` came out
+unchanged. Its release 1.4 layout equals build 2 of run 12 bit for bit.
+On the same build folder, in a clean checkout of ``ab2a014``,
+``signoff run signoff/dvf_spare.toml --release`` gave
+SIGNOFF PASS with 32 checks passed, among them ``lock``, ``frozen``,
+``rebuilt`` (6 of 6), the planted fault and ``record`` (22 of 22), in 34
+minutes. CI passed on a clean clone of ``ab2a014`` in 1,173 s beside
+the last sign-off. An earlier attempt at ``2273912`` was ended by a
+machine stop and decided nothing. ``releases.rst`` gives the account.
 
 Checks seen to fail
 ===================
@@ -231,6 +272,23 @@ sign-off ``sdc``, grade's period    the grade's constraints with 892.8 ps     ``
 sign-off ``rebuilt``, 1.3 views     the committed FF view with one            caught in every sign-off of release 1.3
                                     clock-to-output edited by hand (fault
                                     ``lp_view_edited``)
+``make digests-1-3``                the release 1.3 DEF with one byte added   ``digests: the layout in ... differs from
+                                    at its end                                release 1.3``, make stops
+``report_spares.py``, reach         build 1 of release 1.4 with the clusters  ``largest to a cluster 27.8``, ``1,234``
+                                    of channel 0 removed                      cells over 15 um, ``spares: FAIL``, exit 1
+``report_spares.py``, connections   build 1 with the output of                ``spare_g03r04_inv0 Y is an output on net
+                                    ``spare_g03r04_inv0`` on a logic net      _00001_``, ``spares: FAIL``, exit 1
+``report_spare_leaves.tcl``         a layout with no spare flop; a spare      ``no spare flop``; ``has no net on CLK``,
+                                    flop's clock pin open                     exit 1
+``spare_list.tcl``                  the release 1.3 layout and settings       ``spare list: no spare prefix in the
+                                                                              settings``, exit 1
+``spare_figure.py``                 a spare list naming an instance that the  ``spare_g05r03_inv7 is not a placed
+                                    DEF lacks                                 component``, exit 1
+``report_hold_leaves.tcl``          a missing SPEF; the release 1.1 SPEF on   ``hold leaves: missing ...``; ``1531 of
+                                    the release 1.3 database                  49418 drivers have no parasitics``, exit 1
+sign-off ``rebuilt``, spare list    the committed spare list with one spare   caught in every sign-off of release 1.4
+                                    flop's clock leaf edited by hand (fault
+                                    ``spare_list_edited``)
 ==================================  ========================================  =============================================
 
 The ECO stage stops on a routing violation after its detailed route. That

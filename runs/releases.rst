@@ -4,13 +4,118 @@ Releases
 
 .. sectnum::
 
-This record holds the release runs of releases 1.0 to 1.3 of ``dvf``,
+This record holds the release runs of releases 1.0 to 1.4 of ``dvf``,
 newest first, with the commands and commits that built and judged each
 release layout, their durations, the checks passed and the digests. It
 also gives how each later release is built, what each release closed and
 what stays open. Every run that decided something is listed with its
 figures in the runs table (``README.rst`` in this folder), which names
 the record of each run.
+
+Release 1.4: spare cells
+========================
+
+Release 1.4 is release 1.3 with 73 spare cell clusters placed and fixed
+at the floorplan, built with ``flow/settings_lp.tcl`` and
+``flow/settings_spare.tcl`` at commit ``f3920d7`` (design plan, section
+15). Its builds, the spare report and its figures beside those of
+release 1.3 are in ``release_1_4.rst``, and what it means for the chip,
+with the spare list as a hand-off view and the rules of a metal-only
+change, is given in the integration notes, section 14. The abstract,
+pins, register map and function equal those of release 1.1, and the
+timing views are its own.
+
+Release run
+-----------
+
+Run 13 consisted of the two commands in the table below, both in clean
+checkouts of ``ab2a014`` and on one build folder. Every sign-off in it gave
+SIGNOFF PASS. The first command judged five layouts, one to a row, and its
+time is that of the whole command.
+
+=================================================  ===========  ===================  =============  =========
+Command                                            Checkout     Configuration        Checks passed  Minutes
+=================================================  ===========  ===================  =============  =========
+``make signoff``, release 1.0 rebuilt              ``ab2a014``  ``dvf.toml``         30             244
+``make signoff``, release 1.1 rebuilt              ``ab2a014``  ``dvf_eco1.toml``    31
+``make signoff``, release 1.2 rebuilt              ``ab2a014``  ``dvf_1200.toml``    30
+``make signoff``, release 1.3 rebuilt              ``ab2a014``  ``dvf_lp.toml``      31
+``make signoff``, release 1.4                      ``ab2a014``  ``dvf_spare.toml``   31
+``signoff run signoff/dvf_spare.toml --release``   ``ab2a014``  ``dvf_spare.toml``   32             34
+=================================================  ===========  ===================  =============  =========
+
+``make signoff`` ran as one command on an empty build folder in a clean
+checkout of ``ab2a014``, at 8 threads. It took 244 minutes, from 12:27 to
+16:31 UTC. It built release 1.0, then the grade and release 1.3 side by
+side, and found the layouts of releases 1.0, 1.2 and 1.3 equal to their
+recorded digests. It signed off release 1.0 and built the release 1.1
+ECO, which was equal to its digests. It then signed off releases 1.1,
+1.2 and 1.3, built release 1.4 and signed it off. Every project check
+passed on all five layouts, and the spare report passed. The rows of
+``runs/signoff.csv`` came out unchanged, those of release 1.4 included,
+which run 12 had recorded. Run 11 took 174 minutes. Of the 70 more
+minutes, 49 went to the release 1.4 build, sign-off and checks (15:42 to
+16:31 UTC). The rest is load beside it:
+
+- a second checkout of ``ab2a014`` ran ``make spare`` for an early digest
+  comparison from 13:25 to 13:34 UTC;
+- CI ran during the release 1.4 sign-off.
+
+An earlier attempt at ``2273912`` was ended by a machine stop after the
+release 1.0 sign-off and decided nothing.
+
+The layout of release 1.4 that run 13 built equals, bit for bit, build 2
+of run 12 and the second checkout's build. Its digests are
+``a937e1cc...`` (DEF) and ``77962c19...`` (netlist). Its LEF, four
+timing views and spare list equal the committed ones (``rebuilt``, 6 of
+6).
+
+On the same build folder, in a second clean checkout of ``ab2a014``,
+``signoff run signoff/dvf_spare.toml --release`` gave SIGNOFF PASS at the
+release bars. Its 32 checks passed, in 34 minutes, include:
+
+- ``lock``, ``frozen`` and ``rebuilt`` (6 of 6);
+- the goals on power and cell area;
+- the planted fault ``spare_list_edited``;
+- ``record`` (22 of 22).
+
+CI (``.ci/run``, ``make ci``) now also runs release 1.4's flow through
+placement with its checks, equivalence and early sign-off. On a clean
+clone of ``ab2a014`` with an empty ``HOME``, it passed in 1,173 s
+(19 min 33 s), against an aim of 20 minutes, while the release 1.4
+sign-off of ``make signoff`` ran beside it. Alone, on a clean clone of
+``1605b49``, it passed in 827 s.
+
+Layout
+------
+
+.. image:: ../doc/layout_1_4.png
+
+Routed layout of release 1.4, drawn by ``make spare-layout-image``. The
+spare clusters are drawn in the integration notes (``doc/spares_1_4.png``,
+``make spare-figure``).
+
+Closed
+------
+
+Release 1.4 closed the items below.
+
+- The spare placement and every exclusion that the spares need are
+  settings whose empty defaults give the command stream of release 1.0.
+  Run 12 rebuilt releases 1.0, 1.2, 1.3 and 1.1 at ``fda4cf4`` to their
+  digests, and ``make signoff`` now compares all four.
+- 65 grid clusters about 14 um apart and two clusters in each bank
+  channel, 1,225 cells and 128.0 um2, placed and fixed at the floorplan;
+  every placed cell lies within 13.0 um (x plus y) of a cluster, and no
+  spare connects to anything but its ties and, for a flop, its leaf.
+- Power at the workload is 31.77 mW against the goal of 33.0 mW, and the
+  cell area 7,059.4 um2 against 7,150 um2.
+- Every target of release 1.3 holds: setup +25.0 ps at SS, hold
+  +12.5 ps at FF and +33.1 ps at SS, the bus coupling check at +8.9 ps
+  of setup and +13.0 ps of hold, the update loop at +127.4 ps and
+  +28.4 ps with no exception, the two trees 17.9 ps apart, clock slew
+  47.4 ps at TT, 16 chains flushed, SLVT 7.8%, the M7 reservation, a
+  drop of 1.57% and a fill of 492 cycles.
 
 Release 1.3: power and area recovery
 ====================================
@@ -362,6 +467,176 @@ Release 1.0 closed the items below.
   ports are driven by 528 tie cells.
 - The netlist of the flow is proved equal to the RTL in CI.
 
+Targets of releases 1.0 to 1.2
+==============================
+
+The table compares the specification's targets with the figures of
+releases 1.2 (run 9), 1.1 (run 8, rebuilt equal by runs 9, 11 and 13) and
+1.0 (run 7). The clock targets of release 1.2 are its own limits, ``clk``
+at 833.3 ps and ``ctl_clk`` at 1666.6 ps, with 2.68 mW a register file.
+The README gives those of releases 1.3 and 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Target
+     - Specification
+     - Release 1.2, run 9
+     - Release 1.1, run 8
+     - Release 1.0, run 7
+     - Source
+   * - Core clock, setup at SS
+     - 892.8 ps (1.2: 833.3 ps), slack >= 0
+     - +45.8 ps
+     - +42.9 ps
+     - +42.9 ps
+     - sign-off
+   * - Hold at FF and SS
+     - slack >= 0; the plan keeps +10 ps at FF
+     - +12.0 ps (FF), +30.6 ps (SS)
+     - +11.9 ps (FF), +32.6 ps (SS)
+     - +11.9 ps (FF), +32.6 ps (SS)
+     - sign-off
+   * - Shift mode, 5 ns
+     - slack >= 0
+     - setup +1,851 ps, hold +12.0 ps
+     - setup +1,809 ps, hold +11.9 ps
+     - setup +1,809 ps, hold +11.9 ps
+     - sign-off
+   * - Timing with the chip's M7 buses beside the block
+     - setup >= 0 at SS; the plan keeps +10 ps of hold at FF
+     - setup +21.3 ps (SS), hold +13.0 ps (FF)
+     - setup +23.0 ps (SS), hold +13.0 ps (FF)
+     - setup +23.0 ps, hold +12.9 ps
+     - ``make check-bus-timing``
+   * - Longest fill, sustained 48-track events
+     - <= 672 cycles
+     - 492 cycles at 833.3 ps
+     - 492 cycles (least 416, mean 451.3 over 24 events); interval 455
+     - the same
+     - bench ``test=workload``, goal ``bench_fill_cycles``, runs/fill_time.rst
+   * - Two-bank event
+     - stalls the input, list exact
+     - 776 cycles, list exact
+     - 776 cycles for 1,536 votes, list exact
+     - the same
+     - bench ``test=corner``
+   * - ``SAT_COUNT``
+     - exact after each event, 0 after ``rst_n``, kept over ``ctl_rst_n``
+     - the 1.1 bench passes at 833.3 ps, on the RTL and the grade's netlist
+     - exact in list and spy mode over 4 events, 0 and 448 after the resets
+     - not in 1.0 (reads 0)
+     - bench ``test=saturation``, gatesim
+   * - ECO size
+     - goals of the plan, section 12.4
+     - -- (a new layout)
+     - 333 cells added (at most 380), 471 nets rerouted (at most 1,000); 0 start cells moved, removed or resized
+     - --
+     - sign-off ``frozen``, ``goals``
+   * - Abstract
+     - 1.1, 1.2 and 1.3 LEF equal to 1.0
+     - equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout
+     - equal
+     - --
+     - sign-off ``rebuilt``, ``frozen``
+   * - Lane count
+     - 3 to 5, nearest 50,000 placed cells
+     - 5 lanes, 50,083 placed cells
+     - 5 lanes, 49,980 placed cells
+     - 5 lanes, 49,647 placed cells (39,084 synthesized)
+     - runs/lanes.rst, sign-off
+   * - Outline
+     - 3:2, 54% starting utilization; die at most 16,124.32 um2
+     - die 155.52 x 103.68 um (16,124.3 um2), 65.5% routed
+     - the same, unchanged
+     - the same, 64.8% routed
+     - goal ``die_area_um2``
+   * - Scan
+     - 16 chains, clock gating throughout
+     - 16 chains of 481 to 482 flops, 1 lockup latch, every chain flushed
+     - 16 chains of 478 to 483 flops, 1 lockup latch, every chain flushed
+     - 478 to 479 flops
+     - ``make scan-flush``
+   * - Signal layers
+     - M1 to M7, every third M7 track free
+     - 810 of 2,430 M7 tracks reserved, no wire on them, open in the LEF
+     - the same
+     - the same
+     - ``make check-m7``
+   * - SLVT share
+     - <= 35% of cells
+     - 14.2%
+     - 9.7%
+     - 9.8%
+     - ``make check-slvt``
+   * - Static IR drop
+     - <= 3% per rail
+     - 1.77% (12.4 mV), worst rail, at 2.68 mW a macro
+     - 1.58% (11.1 mV), worst rail
+     - 1.58%
+     - sign-off
+   * - Power at the workload
+     - estimate, 2.5 mW per SRAM (1.2: 2.68 mW); goal of release 1.3: <= 33.0 mW
+     - 37.15 mW, of which 21.45 mW for the eight SRAMs; +2.65 mW, of which 2.47 mW for the clock and 0.02 mW for Vt
+     - 34.5 mW, of which 20.0 mW for the eight SRAMs
+     - 34.4 mW
+     - sign-off, runs/grade_1200.rst
+   * - Cell area
+     - goal of release 1.3: <= 7,000 um2
+     - 7,363.5 um2
+     - 7,307.3 um2
+     - 7,268 um2
+     - sign-off ``goals``
+   * - Hold cells
+     - release 1.3: hold cells in hold repair only, never ``BUFx4``
+     - 6,416 (514.6 um2); 3,539 on scan inputs
+     - 6,626 (526.1 um2), ``BUFx2`` and ``BUFx4``; 3,693 on scan inputs
+     - 6,578 (522.3 um2)
+     - ``make lp-reports``
+   * - Clock trees
+     - bounded skew, ctl_clk within 40 ps of clk
+     - skew 32.4 ps (clk), 16.1 ps (ctl_clk) at SS; mean arrivals 7.7 ps apart
+     - skew 36.4 ps (clk), 13.8 ps (ctl_clk) at SS; mean arrivals 8.3 ps apart
+     - 36.4 ps, 13.9 ps, 8.5 ps
+     - ``make report-clock-trees``
+   * - Update loop
+     - every path closed, no exception
+     - worst +126.0 ps (SS setup) and +30.5 ps (FF hold), 13,532 paths, none negative, none excepted
+     - worst +127.5 ps (SS setup) and +30.0 ps (FF hold), 13,592 paths, none negative, none excepted
+     - +132.3 ps, +29.8 ps
+     - ``make report-update-loop``, runs/eco1.rst
+   * - Coverage
+     - 90% lines and branches
+     - 99.7% lines, 98.9% branches
+     - 99.7% lines, 98.9% branches
+     - the same
+     - sign-off coverage
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - sign-off mutants
+   * - Planted faults
+     - each caught
+     - 1 of 1 at the release
+     - 2 of 2 at the release (1 in every run)
+     - 6 of 6 at the release
+     - sign-off faults
+   * - Committed views
+     - equal to each rebuild
+     - LEF and the four 1.2 Liberty views (``func`` and ``shift``, SS and FF) equal
+     - LEF and the four 1.1 Liberty views equal
+     - LEF and two Liberty views equal
+     - sign-off rebuilt
+   * - DRC, LVS, routing
+     - clean
+     - clean, 0 router violations, 20,068 stock markers
+     - clean, 0 router violations, 19,604 stock markers
+     - clean, 19,449 stock markers
+     - sign-off
+
 Open items
 ==========
 
@@ -369,9 +644,10 @@ The items below are open for releases 1.0 to 1.2. Those of release 1.3
 are listed in ``release_1_3.rst``.
 
 - The release runs (``--release``) of releases 1.0 and 1.1 date from
-  run 8, and that of release 1.2 from run 9. Runs 9 and 11 rebuilt their
-  layouts equal to the digests and passed their full sign-offs again,
-  but did not repeat their release runs.
+  run 8, that of release 1.2 from run 9 and that of release 1.3 from run
+  11. Runs 9, 11 and 13 rebuilt their layouts equal to the digests and
+  passed their full sign-offs again, but did not repeat their release
+  runs.
 - Every figure that involves the register files rests on their
   typical-only Liberty with a 10% derate, and power and drop rest on the
   specified 2.5 mW per macro (2.68 mW in the grade), so they are
