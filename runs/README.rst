@@ -172,7 +172,8 @@ On the same build folder, in a clean checkout of ``ab2a014``,
 SIGNOFF PASS with 32 checks passed, among them ``lock``, ``frozen``,
 ``rebuilt`` (6 of 6), the planted fault and ``record`` (22 of 22), in 34
 minutes. CI passed on a clean clone of ``ab2a014`` in 1,173 s beside
-the last sign-off. An earlier attempt at ``2273912`` was ended by a
+the last sign-off. Alone, on a clean clone of ``c028c57``, the commit
+that records the run, it passed in 794 s. An earlier attempt at ``2273912`` was ended by a
 machine stop and decided nothing. ``releases.rst`` gives the account.
 
 Checks seen to fail

@@ -83,8 +83,9 @@ CI (``.ci/run``, ``make ci``) now also runs release 1.4's flow through
 placement with its checks, equivalence and early sign-off. On a clean
 clone of ``ab2a014`` with an empty ``HOME``, it passed in 1,173 s
 (19 min 33 s), against an aim of 20 minutes, while the release 1.4
-sign-off of ``make signoff`` ran beside it. Alone, on a clean clone of
-``1605b49``, it passed in 827 s.
+sign-off of ``make signoff`` ran beside it. Alone, it passed in 827 s on
+a clean clone of ``1605b49``, and in 794 s on a clean clone of
+``c028c57``, the commit that records run 13.
 
 Layout
 ------

@@ -94,28 +94,41 @@ out of the macros, all power and drop) are estimates.
 ## Status
 
 Nothing is pending. No limit was found to misstate the requirements, and
-neither `signoff/pending` nor `tb/pending` exists.
+neither `signoff/pending` nor `tb/pending` exists. Every figure below names
+the run and commit that made it; runs 12 and 13 are release 1.4's, and
+[runs/README.rst](runs/README.rst) lists every run.
 
 Closed, each given in full in [runs/releases.rst](runs/releases.rst) and
 [runs/release_1_4.rst](runs/release_1_4.rst):
 
 - The spares and their exclusions are settings whose empty defaults rebuild releases 1.0 to 1.3 to their digests (run 12 at `fda4cf4`, run 13 at `ab2a014`).
-- In release 1.4 every cell lies within 13.0 um of a spare cluster, with power 31.77 mW (goal 33.0) and cell area 7,059.4 um2 (goal 7,150) and every 1.3 target met (run 13).
-- In release 1.3 power is 31.17 mW (goal 33.0) and cell area 6,902.8 um2 (goal 7,000).
-- The grade closes at 833.3 ps, the ECO of release 1.1 moves no start cell, and release 1.0 passes all sixteen bench runs.
+- In release 1.4 every cell lies within 13.0 um of a spare cluster, with power 31.77 mW (goal 33.0) and cell area 7,059.4 um2 (goal 7,150) and every 1.3 target met. These are the figures of the layout of `f3920d7` (run 12, build 2), which run 13 rebuilt bit for bit at `ab2a014` and signed off (SIGNOFF PASS, 31 checks; release run SIGNOFF PASS, 32 checks).
+- In release 1.3 power is 31.17 mW (goal 33.0) and cell area 6,902.8 um2 (goal 7,000). These figures come from run 11 at `d877908`, and run 13 rebuilt that layout equal to its digests and signed it off again.
+- Each of these earlier releases was rebuilt equal to its digests and signed off again by run 13:
+  - the grade closes at 833.3 ps (run 9 at `758c2d2`);
+  - the ECO of release 1.1 moves no start cell (run 8 at `eda67e3`);
+  - release 1.0 passes all sixteen bench runs (run 7 at `f44a7fb`).
+- `make ci` passed on a clean clone of `c028c57`, the commit that records run 13, in 794 s.
 
 Open, each given in full in [runs/release_1_4.rst](runs/release_1_4.rst) or in section 7 of [runs/releases.rst](runs/releases.rst):
 
-- Release 1.4 gave up 10.1 ps of setup and 0.60 mW against release 1.3, 0.18 mW of it in the spare flops' clock pins (about 1.2 uW each against the plan's 0.5 uW) and 0.39 mW in the larger clock tree.
-- Sign-off's equivalence and RTL checks compare the registers of the synthesized netlist, so the 146 spare flops, which drive nothing, are no compare point.
-- The 38 spare flops beside the AXI slave and the radius table take `ctl_clk`, so a `clk` register there lies up to 39.5 um from a `clk` spare flop, and eight leaves carry spare flops alone.
-- The bus coupling check keeps +8.9 ps of setup at SS in release 1.4 (+9.1 ps in 1.3, +23.0 ps in 1.1) on a scan input into the radius table; its limit, 0 ps, is met.
-- Releases 1.3 and 1.4 keep about 3,850 hold cells, against about 2,300 to 2,500 estimated for release 1.3, almost all between clock leaves.
-- Synthesis gates no register whose synchronous reset overrides its enable, so the radius table's gate is added in the floorplan step, and 439 other such registers stay clocked on every edge.
-- The SRAM clock taps lead their banks by 47.7 to 53.8 ps, against the 60 ps aimed at.
-- The release runs of releases 1.0 to 1.3 date from runs 7 to 11, and run 13 repeated their whole sign-offs only.
-- CI took 19 min 33 s beside a sign-off, close to its 20-minute aim (827 s alone).
-- Figures that involve the register files are estimates, the hold margins are empirical, and the weaknesses of releases 1.0 to 1.2 stand in section 8 of [runs/releases.rst](runs/releases.rst).
+- Release 1.4 gave up 10.1 ps of setup and 0.60 mW against release 1.3 (run 13 against run 11). Of that power, 0.18 mW is in the spare flops' clock pins (about 1.2 uW each against the plan's 0.5 uW) and 0.39 mW in the larger clock tree (`make spare-reports`, run 13).
+- Sign-off's equivalence and RTL checks compare the registers of the synthesized netlist, so the 146 spare flops, which drive nothing, are no compare point (run 13).
+- The 38 spare flops beside the AXI slave and the radius table take `ctl_clk`. A `clk` register there therefore lies up to 39.5 um from a `clk` spare flop, and eight leaves carry spare flops alone (`make spare-report`, run 13).
+- The bus coupling check keeps +8.9 ps of setup at SS on a scan input into the radius table. Its limit, 0 ps, is met. The same check read +9.1 ps in release 1.3 and +23.0 ps in release 1.1.
+
+  | Release | Figure | Run | Commit |
+  |---|---|---|---|
+  | 1.4 | +8.9 ps | 13 | `ab2a014` |
+  | 1.3 | +9.1 ps | 11 | `d877908` |
+  | 1.1 | +23.0 ps | 8 | `eda67e3` |
+- The hold cells stay at 3,870 in release 1.4 (run 13) and 3,828 in release 1.3 (run 11), against about 2,300 to 2,500 estimated for release 1.3. Almost all of them stand between clock leaves (`make report-hold-leaves` on run 11's layout, at `ab2a014`).
+- Synthesis gates no register whose synchronous reset overrides its enable. The radius table's gate is therefore added in the floorplan step, and 439 other such registers stay clocked on every edge (release 1.3, run 10).
+- The SRAM clock taps lead their banks by 47.7 to 53.8 ps in release 1.4 (run 13), against the 60 ps aimed at.
+- The release runs of releases 1.0 to 1.3 date from runs 7 to 11, and run 13 repeated only their whole sign-offs.
+- `make signoff` takes 244 minutes for five releases (run 13).
+- CI took 19 min 33 s on a clean clone of `ab2a014` with a sign-off beside it, close to its 20-minute aim. Alone, it took 827 s at `1605b49` and 794 s at `c028c57`.
+- Figures that involve the register files are estimates, and the hold margins are empirical. The weaknesses of releases 1.0 to 1.2 stand in section 8 of [runs/releases.rst](runs/releases.rst).
 
 ## Building
 
