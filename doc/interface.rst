@@ -81,6 +81,13 @@ pins, register map and function equal those of release 1.1 too, and only
 its timing views differ. Release 1.4 is release 1.3 with spare cells for
 later metal-only changes, with the same ports, pins, register map,
 function and clocks, its own timing views and a list of its spare cells.
+Release 1.5 is release 1.4 repaired by a metal-only change, with the same
+ports, pins, register map and clocks. Its function differs from that of
+release 1.4 only in when ``trk_ready`` falls after ``ctl_rst_n``, as the
+table below states. In releases 1.0 to 1.4 a beat that begins an event is
+still taken up to the ``clk`` edge after ``ctl_clk`` edge 4, and that
+event is processed with the reset values of the configuration. The
+shift-mode timing views of release 1.5 carry the arc of ``scan_en``.
 
 Each reset input may be asserted and released at any time. Inside the
 block both edges pass through a two-stage synchronizer in every clock
@@ -96,15 +103,15 @@ input must be held low for at least four edges of ``ctl_clk`` with both
 clocks running.
 
 Each reset acts on its own domain only, except that the AXI ready
-outputs also stay low during a core reset. For that purpose ``rst_n`` has
+outputs also stay low during a core reset, and a control reset closes the
+track port to new events (table below). For the AXI readies ``rst_n`` has
 a synchronizer of its own on ``ctl_clk``, so those readies fall at the
-third ``ctl_clk`` edge after ``rst_n`` falls. With ``scan_mode`` at 1 the
-synchronizers are bypassed for scan test, so each reset input acts on its
-domain directly. The valid and ready outputs then clear at the first edge
-of their clock after the reset input falls, and the release takes effect
-at the next edge. A reset must then cover at least one edge of its
-clock. The block otherwise works
-as in the functional mode while ``scan_en`` is 0.
+third ``ctl_clk`` edge after ``rst_n`` falls. With ``scan_mode`` at 1 the synchronizers are
+bypassed for scan test, so each reset input acts on its domain directly.
+The valid and ready outputs then clear at the first edge of their clock
+after the reset input falls, and the release takes effect at the next
+edge. A reset must then cover at least one edge of its clock. The block
+otherwise works as in the functional mode while ``scan_en`` is 0.
 
 ================  ==========================================================
 Reset             Effect of this reset alone
@@ -113,9 +120,10 @@ Reset             Effect of this reset alone
                   egress, the event number and every counter return to
                   their idle or zero state. ``vtx_valid`` falls at edge 3,
                   so a list in progress is cut without its last word.
-                  Both histogram copies are then cleared, which takes 128
-                  ``clk`` cycles after release, and ``trk_ready`` stays low
-                  until the clearing ends. The track beats that follow
+                  Both histogram copies are then cleared in the 128
+                  ``clk`` cycles from edge 4 after release, and
+                  ``trk_ready`` stays low until the clearing ends, so it
+                  can rise from edge 132. The track beats that follow
                   form events as usual, so the beats that remain of an
                   event cut by the reset, up to its end-of-event beat,
                   are taken as one event. The vertex list of the first
@@ -132,13 +140,16 @@ Reset             Effect of this reset alone
                   access accepted at edges 1 to 3 leaves no lasting effect,
                   although its response can still appear before edge 3.
                   The AXI master is therefore expected to share this
-                  reset. The
-                  ingress samples ``CTRL.enable`` only between events, so
-                  an event that has begun still accepts its remaining
-                  tracks and its end-of-event beat, and its list is sent
-                  well formed with counts that are not specified.
-                  ``trk_ready`` then stays low until ``CTRL.enable`` is
-                  set again.
+                  reset. The track port gates the enable with the
+                  synchronizer stage that clears the AXI outputs, so a
+                  beat that begins an event is taken up to the ``clk``
+                  edge after ``ctl_clk`` edge 2 and refused from edge 3,
+                  ahead of the register reset at edge 4. An event that
+                  has begun still takes its remaining tracks and its
+                  end-of-event beat, and its list is sent well formed
+                  with counts that are not specified. ``trk_ready`` then
+                  stays low until ``CTRL.enable`` is set again, so no
+                  event begins with the reset values.
 ================  ==========================================================
 
 Track input
@@ -257,8 +268,8 @@ reserved   31:30   always 0
 The event number is 0 for the first event after a core reset and
 increases by one for each event, empty events included. The restart flag
 marks the list of that first event, whose tracks may be the remainder of
-an event cut by the reset. A spy word has no spare bit, so a spy dump
-carries no restart flag.
+an event cut by the reset. A spy word has no spare bit, so where that
+first event is in spy mode no word carries the flag.
 
 Spy mode
 --------
@@ -283,20 +294,29 @@ Access
 ------
 
 The AXI4-Lite slave decodes ``axi_awaddr`` and ``axi_araddr`` bits 11 to 2.
-Bits 1 and 0 are ignored. The slave takes one transaction at a time. A
-write needs both its address and its data, which the slave accepts in the
-same cycle. ``axi_wstrb`` selects the bytes that a write changes. Every
-response is OKAY. A read of an unused address returns 0, and a write to an
-unused address or a read-only register has no effect. Where a read and a
-write are offered at the same edge, the write is taken first and the read
-returns the written value.
+Bits 1 and 0 are ignored. A write needs both its address and its data,
+which the slave accepts at the same edge. ``axi_wstrb`` selects the bytes
+that a write changes. Every response is OKAY. A read of an unused address
+returns 0, and a write to an unused address or a read-only register has no
+effect.
+
+The slave accepts one request at a time. It chooses the next request at a
+``ctl_clk`` edge at which it is free, a write whose address and data are
+both valid ahead of a read, and accepts it at the next edge. A read chosen
+alone is therefore accepted even where a write has become complete by that
+edge. A read returns the register as it stands at the ``ctl_clk`` edge
+after the read is accepted, so a read accepted after a write returns the
+written value. The slave can accept the next request before the last
+response is taken, with up to three responses of a channel waiting, and
+answers each channel in request order.
 
 Register map
 ------------
 
 The table below lists the registers. Bits not named read as 0. Every
-read-write register resets to 0 with ``ctl_rst_n``. Every counter resets to
-0 with ``rst_n``, counts modulo 2^32, and is not changed by ``ctl_rst_n``.
+read-write register resets to 0 with ``ctl_rst_n``. Every counter counts
+modulo 2^32. The counters, ``FILL_LAST`` and ``FILL_MAX`` reset to 0 with
+``rst_n`` and are not changed by ``ctl_rst_n``.
 
 =======================  =====  ====  ===============================================
 Register                 Addr   Type  Fields
@@ -313,7 +333,7 @@ Register                 Addr   Type  Fields
 ``DROP_COUNT``           0x04C  ro    points outside the sector
 ``STALL_COUNT``          0x050  ro    lane cycles lost to a bank conflict
 ``FILL_LAST``            0x054  ro    fill time of the last event, in ``clk`` cycles
-``FILL_MAX``             0x058  ro    longest fill time since reset
+``FILL_MAX``             0x058  ro    longest fill time since ``rst_n``
 ``SAT_COUNT``            0x05C  ro    votes on a bin that already held 255
                                       (release 1.1)
 ``RADIUS_KD[r]``         0x100  rw    [15:0] ``A[r]``; [31:16] ``B[r]``;
@@ -375,33 +395,40 @@ one cycle                               order, and the other lane waits. Counts
 Votes on one bin or one histogram       Each vote sees the result of every
 word in successive cycles               earlier vote, at any distance. Counts
                                         are exact.
-AXI read and write of one register      The write is taken first.
-at one edge
+AXI read and write of one register      At a ``ctl_clk`` edge at which the slave
+at one edge                             is free, a write whose address and data
+                                        are both valid is chosen ahead of the
+                                        read and accepted at the next edge. The
+                                        read, accepted after it, returns the
+                                        written value. A read chosen alone is
+                                        accepted first.
 Write to ``RADIUS_*``, ``*_BINNING``    Takes effect at an unspecified point.
 while an event is being filled          That event's counts are not specified,
                                         and its list stays well formed. Write
                                         these registers between events.
 Write to ``THRESHOLD`` or ``CTRL.spy``  Each event uses the values in force
                                         when its filling ends (its copy swap).
-                                        An event whose end-of-event beat has
-                                        not yet been accepted when the write
-                                        completes uses the new value.
-Write to ``CTRL.enable``                Sampled only between events. Clearing
-                                        it lets the event in progress finish.
-                                        The end-of-event beat that closes it
-                                        lowers ``trk_ready`` at its own edge,
-                                        so no beat of the next event is taken
-                                        while the enable is clear.
+                                        An event whose end-of-event beat is
+                                        accepted after the ``clk`` edge at which
+                                        the write is accepted uses the new
+                                        value.
+Write to ``CTRL.enable``                Sampled only between events. After the
+                                        write that clears it is accepted, a
+                                        beat that begins an event is taken up
+                                        to the third ``clk`` edge and refused
+                                        from the fourth. The event in progress
+                                        finishes, and the end-of-event beat
+                                        that closes it lowers ``trk_ready`` at
+                                        its own edge.
 ``rst_n`` during an event               See section 2. The list in progress
                                         is cut, and the counts of events
                                         accepted after the reset are exact.
-                                        The first list after the reset
-                                        carries the restart flag.
+                                        The list of the first event after the
+                                        reset carries the restart flag.
 Counter read and ``rst_n``              A read accepted before the AXI
-                                        readies fall is answered. It returns
-                                        the counter as it stands at the next
-                                        ``ctl_clk`` edge, which is either its
-                                        value before the reset or 0.
+                                        readies fall is answered, with either
+                                        the counter's value before the reset
+                                        or 0.
 ``ctl_rst_n`` during an event           See section 2. The event finishes
                                         with a well-formed list or spy dump.
 ======================================  ==========================================
@@ -409,10 +436,21 @@ Counter read and ``rst_n``              A read accepted before the AXI
 Throughput
 ==========
 
-A track makes 32 points. With ``LANES`` lanes and no bank conflict, an
-event of N tracks fills in about 32 N / ``LANES`` cycles plus the pipeline
-depth. Scanning and clearing take 128 cycles and overlap the next event's
-filling. The block sustains one 48-track event every 672 cycles. An event
-whose votes fall into two banks stalls the input and takes longer, and its
-results stay exact. In spy mode each event takes at least 1024 cycles at
-the output.
+A track makes 32 points, and each of the four banks takes one vote a
+cycle. With ``LANES`` lanes and the votes spread evenly over the banks, an
+event of N tracks therefore fills in about 32 N / min(``LANES``, 4) cycles
+plus the pipeline depth. Scanning and clearing take 128 cycles and overlap
+the next event's filling. The block sustains one 48-track event every 672
+cycles. An event whose votes fall into two banks stalls the input and
+takes longer, and its results stay exact. In spy mode each event takes at
+least 1024 cycles at the output.
+
+The filling of an event ends at the later of the edge at which its
+end-of-event beat is accepted and the edge at which its last point is
+written into the histogram or dropped, one edge before ``VOTE_COUNT`` or
+``DROP_COUNT`` counts it. With ``vtx_ready`` high, the first word of a
+list is offered (``vtx_valid`` high with it) by the later of two edges:
+the 156th ``clk`` edge after the filling ends, and the 153rd after the
+first word of the previous list or the last word of a previous spy dump
+was offered. The 156 cycles are the 128-cycle scan and 28 cycles of
+barrier, pipeline, ranker merge and output.

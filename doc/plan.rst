@@ -355,16 +355,20 @@ LANES    No conflict          Planning model       Event interval,
 =======  ===================  ===================  =======================
 3        1,536 / 3 = 512      560 to 580           575 to 595
 4        1,536 / 4 = 384      465 mean, 495 worst  510 worst
-5        1,536 / 5 = 307      not modelled
+5        1,536 / 4 = 384      not modelled
 =======  ===================  ===================  =======================
 
-The end-of-event barrier adds the pipeline depth, about 15 cycles, to the
-interval but not to the fill time. An adversarial event that loads only
-two banks takes about 1,536 / 2 = 768 cycles. It stalls the input, and its
-results stay exact. Two banks is the worst case, because each lane steps
-the rings in order, so its points alternate ring parity. The scan and
-clear take 128 cycles, and the ranker merge and output about 20 more, all
-under the next event's fill.
+Each of the four banks takes one vote a cycle, so no number of lanes
+fills 1,536 votes in fewer than 384 cycles. The end-of-event barrier adds
+the pipeline depth, about 15 cycles, to the interval but not to the fill
+time. An adversarial event that loads only two banks takes about
+1,536 / 2 = 768 cycles. It stalls the input, and its results stay exact.
+Two banks is the worst case, because each lane steps the rings in order,
+so its points alternate ring parity. The scan and
+clear take 128 cycles, and the barrier, scan pipeline, ranker merge and
+output 28 more, all under the next event's fill. The first word of a list
+therefore leaves 156 cycles after the fill ends, and the readout starts
+an event no sooner than 153 cycles after the one before.
 
 Cell count
 ----------
