@@ -128,17 +128,17 @@ bench:
 	$(SIGNOFF_TOOL) run signoff/dvf.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_bench
 
-# The benches of releases 1.1, 1.2 and 1.3 and the flows of releases 1.2 to
-# 1.4 through placement run beside the 1.0 bench and flow, to keep CI short.
-# Release 1.4 shares its bench with release 1.3.
+# The benches of releases 1.1, 1.2, 1.3 and 1.5 and the flows of releases
+# 1.2 to 1.4 through placement run beside the 1.0 bench and flow, to keep CI
+# short. Release 1.4 shares its bench with release 1.3.
 ci: model
 	$(MAKE) -j8 --output-sync=target bench eco-bench ci-flow grade-bench grade-ci-flow lp-bench lp-ci-flow \
-	  spare-ci-flow
+	  spare-ci-flow eco2-bench
 
-# The layouts of releases 1.0 to 1.4 with their sign-offs and the project's
+# The layouts of releases 1.0 to 1.5 with their sign-offs and the project's
 # own checks. The grade and release 1.3 are built side by side once release
-# 1.0 is, release 1.1 is the ECO on release 1.0, and release 1.4 is built
-# last, before its sign-off.
+# 1.0 is, release 1.1 is the ECO on release 1.0, release 1.4 is built
+# before its sign-off, and release 1.5 is the metal-only change on it.
 # Each run records its figures in runs/signoff.csv, which later runs are
 # compared with. The layouts of releases 1.0 to 1.3 must equal their
 # recorded digests, and make stops on a difference. A failed sign-off of
@@ -156,6 +156,7 @@ signoff: backend
 	$(MAKE) signoff-1200 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) signoff-spare || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # The digests of the handed-over layouts of releases 1.0 to 1.3.
@@ -198,5 +199,6 @@ include flow/eco1.mk
 include flow/grade_1200.mk
 include flow/release_lp.mk
 include flow/release_spare.mk
+include flow/eco2.mk
 include flow/documents.mk
 include tools/checks.mk

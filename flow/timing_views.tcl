@@ -25,8 +25,10 @@ read_db $build_dir/6_final.odb
 # ----------------------------------------------------------------------------
 # write_timing_model counts the clock port's driving cell into every arc,
 # so the view reads a copy of the mode's SDC without set_driving_cell.
-# SDC_FILE names the functional constraints of the build's grade.
-set sdc_file [dict get [list func $::env(SDC_FILE) shift constraints/dvf_shift.sdc] $mode]
+# SDC_FILE names the functional constraints of the build's grade, and
+# SHIFT_SDC_FILE, where set, the shift constraints of its release.
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/dvf_shift.sdc"}]
+set sdc_file  [dict get [list func $::env(SDC_FILE) shift $shift_sdc] $mode]
 set view_sdc $build_dir/${block_name}_views_${mode}_$corner.sdc
 copy_sdc_without_driving_cell $sdc_file $view_sdc
 

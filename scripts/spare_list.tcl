@@ -25,6 +25,15 @@ foreach inst [$block getInsts] {
     if {![regexp "^$spare_prefix\(\[a-z0-9\]+\)_\[a-z0-9\]+\$" $name -> cluster]} {
         error "spare list: $name does not name its cluster"
     }
+
+    # A claimed spare has a data input off its cluster's tie nets.
+    set claimed 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp "^$spare_prefix${cluster}_(lo|hi)\$" [$net getName]]} { set claimed 1 }
+    }
+    if {$claimed} continue
     lassign [$inst getLocation] x y
     set leaf ""
     set driver ""
