@@ -119,7 +119,8 @@ eco2-checks: eco2-sources
 	@status=0; \
 	$(ECO2_LATER) -k backend-checks scan-flush || status=1; \
 	$(MAKE) four-state RTL_DIR=$(ECO2_SRC)/rtl CHECKS_DIR=$(ECO2_BUILD)/checks_four_state || status=1; \
-	$(MAKE) spare-report SPARE_BUILD=$(ECO2_BUILD) || status=1; \
+	$(MAKE) spare-report SPARE_BUILD=$(ECO2_BUILD) SPARE_REPORT_OPTIONS="--free $(ECO2_BUILD)/spare_list.csv" \
+	  || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

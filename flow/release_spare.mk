@@ -90,12 +90,15 @@ spare-checks: spare-sources
 	exit $$status
 
 # The spare cells by kind, their reach, the leaves of the spare flops at SS
-# on the flow's extraction, and their connections.
+# on the flow's extraction, and their connections. A changed layout passes
+# its spare list in SPARE_REPORT_OPTIONS (--free), so that the spares it
+# leaves out count as claimed.
 spare-report: $(SPARE_BUILD)/finish.done
 	@mkdir -p $(SPARE_BUILD)/reports
 	@$(SPARE_MAKE) --no-print-directory spare-leaf-slews
 	$(PYTHON) scripts/report_spares.py --def $(SPARE_BUILD)/6_final.def $(REPORT_LEFS) --prefix $(SPARE_PREFIX) \
-	  --slews $(SPARE_BUILD)/reports/spare_leaves.tsv | tee $(SPARE_BUILD)/reports/spares.rpt; exit $${PIPESTATUS[0]}
+	  --slews $(SPARE_BUILD)/reports/spare_leaves.tsv $(SPARE_REPORT_OPTIONS) | tee $(SPARE_BUILD)/reports/spares.rpt; \
+	  exit $${PIPESTATUS[0]}
 
 .PHONY: spare-leaf-slews
 spare-leaf-slews:

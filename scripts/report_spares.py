@@ -46,6 +46,8 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeatable")
     parser.add_argument("--prefix", default="spare_", help="instance name prefix of the spare cells")
     parser.add_argument("--slews", required=True, help="slew of each spare flop's clock leaf (TSV)")
+    parser.add_argument("--free", help="spare list of a changed layout; the spares that it leaves out are "
+                                       "claimed and keep their new connections")
     parser.add_argument("--reach", type=float, default=15.0,
                         help="largest distance in x plus y (um) from a cell to a cluster")
     return parser.parse_args()
@@ -481,10 +483,33 @@ def report_leaves(layout, spares, trees, slews_path):
     return faults
 
 
-def report_connections(layout, library, spares):
+def read_free(path):
+    with open(path) as listing:
+        rows = [line.split(",")[0] for line in listing if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != "instance":
+        raise InputError(f"{path} is no spare list")
+    return set(rows[1:])
+
+
+def report_connections(layout, library, spares, free):
     print("4. Connections")
     print()
     faults = []
+    claimed = set()
+    if free is not None:
+        claimed = set(spares.roles) - free
+        for name in sorted(free - set(spares.roles)):
+            faults.append(f"the spare list names {name}, which the layout does not hold")
+    for name in sorted(claimed):
+        pins = layout.pins.get(name, {})
+        print(f"claimed: {name} ({short_master(layout.masters[name])}), "
+              + ", ".join(f"{pin} on {net}" for pin, net in sorted(pins.items())))
+        own = {spares.tie_net(spares.roles[name][0], "lo"), spares.tie_net(spares.roles[name][0], "hi")}
+        if all(net in own for pin, net in pins.items()
+               if library.direction(layout.masters[name], pin) != "OUTPUT"):
+            faults.append(f"{name} is left out of the spare list but still tied")
+    if claimed:
+        print()
     tie_nets = {}
     for cluster in spares.clusters:
         for role, level in TIE_NETS.items():
@@ -492,6 +517,8 @@ def report_connections(layout, library, spares):
 
     # Pins of each spare
     for name in sorted(spares.roles):
+        if name in claimed:
+            continue
         cluster, role = spares.roles[name]
         master = layout.masters[name]
         own = {spares.tie_net(cluster, "lo"), spares.tie_net(cluster, "hi")}
@@ -536,8 +563,8 @@ def report_connections(layout, library, spares):
         for port in layout.port_nets.get(net, []):
             faults.append(f"tie net {net} reaches port {port}")
 
-    checked = sum(len(layout.pins.get(name, {})) for name in spares.roles)
-    print(f"{checked:,} connected pins of {len(spares.roles):,} spares and {len(tie_nets):,} tie nets checked, "
+    checked = sum(len(layout.pins.get(name, {})) for name in spares.roles if name not in claimed)
+    print(f"{checked:,} connected pins of {len(spares.roles) - len(claimed):,} spares and {len(tie_nets):,} tie nets checked, "
           f"the flops' clock pins with their leaves")
     print()
     print_faults(faults)
@@ -570,7 +597,8 @@ def main():
         print()
         faults += report_leaves(layout, spares, trees, arguments.slews)
         print()
-        faults += report_connections(layout, library, spares)
+        free = read_free(arguments.free) if arguments.free else None
+        faults += report_connections(layout, library, spares, free)
     except (InputError, OSError) as error:
         print(f"FAIL: report_spares: {error}")
         faults.append(str(error))
