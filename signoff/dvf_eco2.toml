@@ -67,3 +67,17 @@ built     = "$build/dvf_shift_ff.lib"
 [[rebuilt]]
 committed = "views/dvf_1_5_spares.csv"
 built     = "$build/spare_list.csv"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The release 1.5 patch with the enable alone at the track port, as in
+# release 1.4, lets a new event in after a control reset, which the bench's
+# reset_entry test, run after resets and held_responses, must catch. The
+# bench build of the patched copy is long, so the catch is left to the
+# release run.
+[[fault]]
+patch   = "tests/faults/eco2_enable_alone.patch"
+build   = "make eco2-sources"
+fails   = "bench:run/test=resets,held_responses,reset_entry"
+release = true

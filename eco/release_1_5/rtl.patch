@@ -1,14 +1,13 @@
 --- a/rtl/dvf.sv
 +++ b/rtl/dvf.sv
-@@ -242,6 +242,15 @@
+@@ -242,6 +242,14 @@
  
      assign votes_idle = ~(|lane_busy) & ~arb_busy & ~(|bank_busy);
  
 +    // The track port takes the enable together with the control reset's
-+    // port stage, which falls one ctl_clk edge before the configuration
-+    // registers take their reset values. trk_ready is therefore low from
-+    // the clk edge at which those registers reset, and no new event enters
-+    // with the reset values.
++    // port stage, which falls two ctl_clk edges before the configuration
++    // registers take their reset values. trk_ready is therefore low before
++    // they reset, and no new event enters with the reset values.
 +    logic port_enable;
 +
 +    assign port_enable = cfg_enable & ctl_port_rst_n;
@@ -16,7 +15,7 @@
      dvf_ingress #(
          .LANES (LANES)
      ) u_ingress (
-@@ -252,7 +261,7 @@
+@@ -252,7 +260,7 @@
          .trk_ready      (trk_ready),
          .trk_data       (trk_data[65:0]),
          .trk_eoe        (trk_eoe),
