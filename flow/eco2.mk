@@ -134,3 +134,11 @@ signoff-eco2:
 	  $(MAKE) -k eco2-checks || status=1; \
 	else status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+.PHONY: eco2-layout-image
+eco2-layout-image: eco2-sources
+	$(ECO2_LATER) layout-image
+	cp $(ECO2_BUILD)/layout.png doc/layout_1_5.png
