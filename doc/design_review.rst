@@ -201,14 +201,25 @@ outcome of each is given in the last column.
        track would vote with the constants of the reset. Software also
        had no idle status to wait for before reprogramming.
      - moderate
-     - The first part held already: the ready register takes
-       ``trk_eoe`` from the pins, so ``trk_ready`` falls at the edge that
-       takes the end-of-event beat. The second was fixed with
-       ``STATUS.idle``, and the specification gives the sequence of
+     - For a write the first part does not arise: the ready register
+       takes ``trk_eoe`` from the pins, so ``trk_ready`` falls at the edge
+       that takes the end-of-event beat. For ``ctl_rst_n`` it holds in
+       releases 1.0 to 1.4, where the ready register still takes the
+       enable from before the reset at ``ctl_clk`` edge 4, so a beat
+       offered at the next ``clk`` edge begins an event with the reset
+       values. Release 1.5 gives the track port the enable ANDed with the
+       control reset's port stage, so ``trk_ready`` is low from the
+       ``clk`` edge after ``ctl_clk`` edge 2. The second part was fixed
+       with ``STATUS.idle``, and the specification gives the sequence of
        disable, wait for idle, reprogram and enable.
      - Bench run ``test=enable_gap``, which offers the next event's
        beats right behind the end-of-event beat, with the enable cleared
-       by a write and by ``ctl_rst_n``.
+       by a write and by ``ctl_rst_n``. Bench run ``test=reset_entry`` of
+       release 1.5, which places ``ctl_clk`` edge 4 of a control reset at
+       an idle port, where ``trk_ready`` returns after an end-of-event
+       stall, and where an empty event ends the clear after ``rst_n``,
+       with a new event offered right behind, and fails on the release
+       1.4 RTL.
    * - R13
      - A counter read is accepted, its request crosses to ``clk`` and
        ``rst_n`` alone asserts before the reply is captured. With a pulse

@@ -175,6 +175,7 @@ Ports                          Clock        Outside      Mode
 ``axi_*``                      ``ctl_clk``  700 ps       ``func``
 ``scan_in``, ``scan_out``      ``clk``      446 ps       ``func``
 ``scan_in``, ``scan_out``      ``clk``      2,000 ps     ``shift``
+``scan_en``                    ``clk``      2,000 ps     ``shift``, 1.5
 =============================  ===========  ===========  =================
 
 The slack left at each group is given in section 5.3.
@@ -345,7 +346,8 @@ lockup latches                      1, in chain 15, where it passes        layou
                                     from ``ctl_clk`` to ``clk`` registers
 shift enable, test mode             ``scan_en``, ``scan_mode``              SDC
 shift mode                          both clocks at 5 ns (200 MHz),         SDC
-                                    ``scan_en`` and ``scan_mode`` at 1
+                                    ``scan_mode`` at 1, ``scan_en`` at 1
+                                    before release 1.5
 functional mode                     ``scan_en`` and ``scan_mode`` at 0     SDC
 ==================================  =====================================  ======
 
@@ -355,8 +357,12 @@ the complement of its state to the next, so a chain of odd length
 delivers at ``scan_out`` the complement of what entered at ``scan_in``.
 The list gives the parity of each chain. With ``scan_mode`` at 1 the
 reset synchronizers are bypassed, so the reset pins act directly on their
-domains. The ``shift`` mode times the chains and the ``scan_en`` tree at
-5 ns. The ``func`` mode also times the chains at 1.12 GHz.
+domains. The ``shift`` mode times the chains at 5 ns, and the ``func``
+mode also times them at 1.12 GHz. Releases 1.0 to 1.4 hold ``scan_en`` at
+1 in the ``shift`` mode, so its buffer tree is timed in no mode. Release
+1.5 times ``scan_en`` from its pin in the ``shift`` mode, with 2,000 ps
+outside the block and a hold check, so that the switch between shift and
+capture is bounded at every scan flop and clock gate (section 15).
 
 Timing exceptions
 =================
@@ -373,7 +379,8 @@ Mode       Exception                                     Reason
            stages, without clock latency                 to the first stage is bounded
 ``func``   no hold check from ``rst_n`` and              as above
            ``ctl_rst_n``
-``shift``  ``scan_en`` and ``scan_mode`` held at 1       shift with the synchronizers bypassed
+``shift``  ``scan_mode`` held at 1, and ``scan_en``      shift with the synchronizers bypassed
+           before release 1.5
 ``shift``  ``set_max_delay 2500`` from the resets and    the tester holds these inputs still and
            the functional inputs, without clock          ignores these outputs while it shifts, so
            latency, and no hold check                    they keep a bound of half the shift period
@@ -470,8 +477,10 @@ ways:
 
 The bound of 2.5 ns on the functional outputs in the ``shift`` SDC is
 not carried into the views, which time those outputs by their delays
-alone. ``scan_en`` and ``scan_mode`` have no arcs in any view, because
-each mode holds them constant.
+alone. ``scan_mode`` has no arc in any view, because each mode holds it
+constant. ``scan_en`` has none in the views of releases 1.0 to 1.4 either,
+and in the ``shift`` views of release 1.5 it has setup and hold arcs to
+``clk`` and ``ctl_clk``.
 
 The figures of release 1.1 are given below, from run 8 of the runs
 table. The clock-to-output figures are the first entries of the rise

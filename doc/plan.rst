@@ -50,8 +50,9 @@ Clock          Mode   Period     Source
 =============  =====  =========  ==========================================
 ``clk``        func   892.8 ps   pin, 1.12 GHz
 ``ctl_clk``    func   1785.6 ps  pin, 560 MHz, ``clk`` divided by two
-both           shift  5 ns       pins, 200 MHz, ``scan_en`` and
-                                 ``scan_mode`` held at 1
+both           shift  5 ns       pins, 200 MHz, ``scan_mode`` held
+                                 at 1, ``scan_en`` too before
+                                 release 1.5
 =============  =====  =========  ==========================================
 
 In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0. The
@@ -606,8 +607,10 @@ or ends on the first stage of a synchronizer.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable
 of every clock gate through a buffer tree built by the flow. The
-``shift`` mode runs both clocks at 5 ns with ``scan_en`` and ``scan_mode``
-at 1, and the buffer tree and chains are timed in that mode.
+``shift`` mode runs both clocks at 5 ns with ``scan_mode`` at 1 and times
+the chains. Releases 1.0 to 1.4 also hold ``scan_en`` at 1 there, so the
+buffer tree is timed in no mode. Release 1.5 times ``scan_en`` from its
+pin in the ``shift`` mode, with the budget derived in its section.
 
 RTL freeze
 ==========
@@ -1250,3 +1253,84 @@ FF, and the spare list are committed and compared at each rebuild.
 ``make signoff`` builds and signs off releases 1.0 to 1.4, and stops if
 the layout of release 1.0, 1.1, 1.2 or 1.3 differs from its recorded
 digests.
+
+Release 1.5: control-reset repair
+=================================
+
+Release 1.5 is release 1.4 repaired by a metal-only change. Two faults of
+release 1.4 are mended together, so that the layout is changed once. The
+register map, pins, clocks and abstract stay those of release 1.4, and the
+change is made on the handed-over release 1.4 database, whose rebuilt DEF
+and netlist must first equal the digests in ``eco/release_1_4.sha256``.
+The RTL and the bench stay as they are, and the RTL change and the new
+bench test are patches in ``eco/release_1_5``, which ``make eco2-sources``
+applies after those of release 1.1. The build folder is
+``build/dvf_eco2``.
+
+Track port after a control reset
+--------------------------------
+
+The ingress loads its ready register with the enable as the radius table's
+control register holds it. The logic stage of the ``ctl_clk`` synchronizer
+resets that register at ``ctl_clk`` edge 4, and at the same edge the
+ready register still takes the enable from before the reset, so
+``trk_ready`` stays high for one more ``clk`` edge. A beat offered there
+begins an event, which is then filled and ranked with the reset values of
+the configuration. The ingress now takes the enable ANDed with the
+synchronizer's port stage, which falls at edge 2 and clears the AXI
+outputs at edge 3. ``trk_ready`` then falls at the ``clk`` edge after
+``ctl_clk`` edge 2, three ``clk`` edges ahead of the register reset, and
+stays low until ``CTRL.enable`` is set again. An event that has begun
+still takes its remaining beats, since the ready term of an open event
+does not read the enable. With ``scan_mode`` at 1 the port stage is the
+reset pin itself, so the same holds in test mode. A write that clears the
+enable is unchanged: a beat that begins an event is refused from the
+fourth ``clk`` edge after the write is accepted.
+
+In the netlist the enable register's complement reaches the ready
+register through one hold cell, whose input no other register reads. The
+change takes the nearest spare ``NAND2xp5`` with the enable's true net and
+the port stage as inputs and moves that hold cell's input to its output.
+The new path starts at the synchronizer's second stage on ``ctl_clk`` and
+ends at the ready register on ``clk``, as the enable's own path does, with
+one ``clk`` period less the 65 ps crossing allowance for setup and the
+hold cells of the enable's path for hold. The port stage net gains about
+60 um of wire to the spare, against the 1,785.6 ps of its ``ctl_clk``
+paths to the AXI outputs.
+
+Scan enable in the shift mode
+-----------------------------
+
+The ``shift`` SDC of releases 1.0 to 1.4 holds ``scan_en`` at 1 by case
+analysis, so no path from it is timed in any mode. The ``shift`` SDC of
+release 1.5 (``constraints/dvf_shift_1_5.sdc``) leaves it free and gives it
+an input delay. The tester drives ``scan_en`` through the chip's test
+controller from a register on the shift clock, as it drives
+``scan_in``, so the enable takes the scan inputs' budget: at most
+2,000 ps outside the block and at least 0 ps, counted from the mean clock
+arrival at the block's registers. Within the 5,000 ps shift period that
+leaves about 2,975 ps, less setup, for the enable tree to the farthest
+scan flop or clock gate, which is about 6 buffers or 400 ps at SS. The
+hold check with 0 ps outside asks the tree's shortest path to exceed the
+hold time and the skew of the earliest-clocked flop plus the 10 ps hold
+uncertainty. The functional inputs stay bounded as before, and
+``scan_mode`` stays at 1 by case analysis. The enable's paths form a path
+group of their own, so that sign-off's reports show them at both corners,
+and the ``shift`` views of release 1.5 carry its setup and hold arcs.
+
+Goals and sign-off of release 1.5
+---------------------------------
+
+The change adds no cell and reroutes the nets of the enable, its complement,
+the port stage, the new signal and the spare's tie net, five in all. The
+goals are no added cell and at most 20 rerouted nets, which leaves room for
+neighbours that the detailed router may take up. ``signoff/dvf_eco2.toml``
+includes the locked limits, which are those of release 1.4, with the modes
+of ``signoff/dvf_eco2_modes.toml``. Its ``frozen`` table compares the ports,
+pin shapes, pin order, outline, base layers and the M8 and M9 mesh with the
+release 1.4 layout. The reference for equivalence is the patched RTL
+synthesized with the release 1.4 settings. The timing views, ``func`` and
+``shift`` at SS and FF, and the spare list of release 1.5, which leaves out
+the claimed spare, are committed and compared at each rebuild. The planted
+fault ``eco2_enable_alone`` restores release 1.4's enable in the patch and
+must fail the bench's ``reset_entry`` test.
