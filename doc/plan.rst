@@ -1310,11 +1310,15 @@ controller from a register on the shift clock, as it drives
 2,000 ps outside the block and at least 0 ps, counted from the mean clock
 arrival at the block's registers. Within the 5,000 ps shift period that
 leaves about 2,975 ps, less setup, for the enable tree to the farthest
-scan flop or clock gate, which is about 6 buffers or 400 ps at SS. The
+scan flop or clock gate, four to six buffers or about 400 ps at SS. The
 hold check with 0 ps outside asks the tree's shortest path to exceed the
 hold time and the skew of the earliest-clocked flop plus the 10 ps hold
 uncertainty. The functional inputs stay bounded as before, and
-``scan_mode`` stays at 1 by case analysis. The enable's paths form a path
+``scan_mode`` stays at 1 by case analysis. With the enable free, the
+shift mode also reaches the functional registers from the functional
+inputs and the bypassed resets, which have no clock there. Sign-off's
+crossing check lists those in the shift mode alone, as held still by the
+tester while it shifts and set ahead of each capture. The enable's paths form a path
 group of their own, so that sign-off's reports show them at both corners,
 and the ``shift`` views of release 1.5 carry its setup and hold arcs.
 
