@@ -142,3 +142,21 @@ signoff-eco2:
 eco2-layout-image: eco2-sources
 	$(ECO2_LATER) layout-image
 	cp $(ECO2_BUILD)/layout.png doc/layout_1_5.png
+
+# ----------------------------------------------------------------------------
+# Paths of the change
+# ----------------------------------------------------------------------------
+# The track port's new path in the func mode and the scan enable in the
+# shift mode, at SS and FF, on the flow's extraction.
+.PHONY: report-change-paths
+report-change-paths: eco2-sources
+	@mkdir -p $(ECO2_BUILD)/reports; status=0; for mode in func shift; do for corner in ss ff; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner SHIFT_SDC_FILE=$(SDC_SHIFT_1_5) \
+	    $(MAKE) --no-print-directory -s BUILD=$(ECO2_BUILD) GRADE_FILES="$(LP_SETTINGS) $(SPARE_SETTINGS)" \
+	    change-paths-session > $(ECO2_BUILD)/reports/change_paths_$${mode}_$$corner.rpt 2>&1 || status=1; \
+	  grep -v '^\[\|^read\|^generated' $(ECO2_BUILD)/reports/change_paths_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+.PHONY: change-paths-session
+change-paths-session:
+	@$(FLOW_ENV) $(PNR_RUN) scripts/report_change_paths.tcl
