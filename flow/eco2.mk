@@ -17,7 +17,7 @@ ECO2_MAKE = $(MAKE) BUILD=$(ECO2_BUILD) RTL_DIR=$(ECO2_SRC)/rtl GRADE_FILES="$(L
             SIGNOFF_CONFIG=$(ECO2_CONFIG) SDC_SHIFT=$(SDC_SHIFT_1_5) ECO_START=$(ECO2_START)
 
 .PHONY: eco2-sources eco2-bench eco2-start eco2-synth eco2 eco2-layout eco2-views eco2-release-views \
-        eco2-checks signoff-eco2 digests-1-4
+        eco2-checks signoff-eco2 digests-1-4 digests-1-5
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -48,6 +48,11 @@ digests-1-4:
 	@cd $(SPARE_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_4.sha256 \
 	  || { echo "digests: the layout in $(SPARE_BUILD) differs from release 1.4"; exit 1; }
 	@echo "== digests: $(SPARE_BUILD) holds the release 1.4 layout"
+
+digests-1-5:
+	@cd $(ECO2_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/release_1_5.sha256 \
+	  || { echo "digests: the layout in $(ECO2_BUILD) differs from release 1.5"; exit 1; }
+	@echo "== digests: $(ECO2_BUILD) holds the release 1.5 layout"
 
 eco2-start: $(ECO2_START)/finish.done
 	@cd $(ECO2_START) && sha256sum --quiet -c $(CURDIR)/eco/release_1_4.sha256 \
@@ -128,7 +133,7 @@ eco2-checks: eco2-sources
 # ----------------------------------------------------------------------------
 signoff-eco2:
 	@status=0; \
-	if $(MAKE) eco2; then \
+	if $(MAKE) eco2 && $(MAKE) --no-print-directory digests-1-5; then \
 	  $(SIGNOFF_TOOL) run $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D start=$(ECO2_START) \
 	    --out $(ECO2_BUILD)/signoff --record || status=1; \
 	  $(MAKE) -k eco2-checks || status=1; \

@@ -59,6 +59,26 @@ dvf_eco1,setup_slack_ns,0.042904
 dvf_eco1,synth_cells,39285
 dvf_eco1,timed_endpoints,33916
 dvf_eco1,wire_length_um,301526
+dvf_eco2,bench_event_cycles,455
+dvf_eco2,bench_fill_cycles,492
+dvf_eco2,bench_fill_cycles_mean,451.3
+dvf_eco2,bench_fill_cycles_min,416
+dvf_eco2,bench_fill_events,24
+dvf_eco2,bench_two_bank_fill_cycles,776
+dvf_eco2,bench_two_bank_list_exact,1
+dvf_eco2,cell_area_um2,7059.42
+dvf_eco2,core_area_um2,14808.6
+dvf_eco2,die_area_um2,16124.3
+dvf_eco2,excepted_endpoints,5856
+dvf_eco2,exceptions,9
+dvf_eco2,hold_slack_ns,0.012474
+dvf_eco2,max_delays_ns,2.9
+dvf_eco2,period_ns,0.8928
+dvf_eco2,power_mw,31.7704
+dvf_eco2,setup_slack_ns,0.02504
+dvf_eco2,synth_cells,39297
+dvf_eco2,timed_endpoints,42452
+dvf_eco2,wire_length_um,304265
 dvf_lp,bench_event_cycles,455
 dvf_lp,bench_fill_cycles,492
 dvf_lp,bench_fill_cycles_mean,451.3
