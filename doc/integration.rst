@@ -723,6 +723,72 @@ largest distance to a spare cluster         13.0 um               ``make spare-r
 LEF against release 1.0                     equal                 release 1.4 sign-off
 ==========================================  ====================  ======================
 
+Release 1.5: control-reset repair
+=================================
+
+Release 1.5 is release 1.4 repaired by a metal-only change on its routed
+layout. The chip can take it in place of release 1.4 without other
+changes:
+
+- The abstract is unchanged, and the release's LEF must equal
+  ``views/dvf.lef``. Sign-off compares the ports, pin shapes, pin order,
+  outline, the M8 and M9 mesh and every base layer with the release 1.4
+  layout.
+- The register map, clocks and port budgets are those of release 1.4.
+  After ``ctl_rst_n`` falls, ``trk_ready`` is low from the ``clk`` edge
+  after ``ctl_clk`` edge 2 until software sets ``CTRL.enable`` again, so no
+  event begins with the reset values of the configuration (interface
+  specification, section 2).
+- The ``shift`` SDC times ``scan_en`` from its pin with 2,000 ps outside
+  the block, counted from the mean clock arrival, and no minimum. The
+  chip's test controller must deliver each edge of ``scan_en`` within that
+  budget of the shift clock edge that launches it. The ``shift`` views
+  carry its setup and hold arcs to ``clk`` and ``ctl_clk``.
+- The timing views and the spare list are its own
+  (``make eco2-release-views``).
+
+=========  ===========================  ==========================================
+View       File                         Content
+=========  ===========================  ==========================================
+LEF        ``dvf.lef``                  abstract of release 1.0, unchanged
+Liberty    ``dvf_1_5_ss.lib``           SS, 0.63 V, 100 C, ``func`` mode
+Liberty    ``dvf_1_5_ff.lib``           FF, 0.77 V, 0 C, ``func`` mode
+Liberty    ``dvf_1_5_shift_ss.lib``     SS, 0.63 V, 100 C, ``shift`` mode
+Liberty    ``dvf_1_5_shift_ff.lib``     FF, 0.77 V, 0 C, ``shift`` mode
+spares     ``dvf_1_5_spares.csv``       1,224 free spare cells in 73 clusters
+=========  ===========================  ==========================================
+
+The change claims ``spare_g03r03_nand0``, 9.2 um from the ready register's
+tap, and reroutes five nets: the enable's true net and its complement, the
+control reset's port stage, the spare's output and its cluster's high tie
+net. No cell is added, moved or resized. The spare list of release 1.5
+leaves out the claimed spare, and ``make spare-report`` counts it as
+claimed.
+
+The figures of release 1.5 are given below, from run 14 of the runs
+table; ``runs/release_1_5.rst`` compares them with release 1.4.
+
+==========================================  ====================  ======================
+Figure                                      Value                 Source
+==========================================  ====================  ======================
+setup slack, ``func`` SS                    +25.0 ps              release 1.5 sign-off
+hold slack, FF                              +12.5 ps              release 1.5 sign-off
+setup slack, ``shift`` SS                   +1,727 ps             release 1.5 sign-off
+hold slack, ``shift`` FF                    +12.5 ps              release 1.5 sign-off
+``scan_en`` setup, ``shift`` SS             +2,370 ps             release 1.5 sign-off
+``scan_en`` hold, ``shift`` FF              +60.3 ps              release 1.5 sign-off
+new path to ``trk_ready``, setup SS         +278.0 ps             ``make
+                                                                  report-change-paths``
+new path to ``trk_ready``, hold FF          +67.1 ps              ``make
+                                                                  report-change-paths``
+bus coupling check                          setup +9.1 ps (SS),   ``make check-bus-timing``
+                                            hold +13.0 ps (FF)
+clock slew at TT                            47.4 ps               release 1.5 sign-off
+power at the workload                       31.77 mW              release 1.5 sign-off
+cell area                                   7,059.4 um2           release 1.5 sign-off
+LEF against release 1.0                     equal                 release 1.5 sign-off
+==========================================  ====================  ======================
+
 Pin list
 ========
 
