@@ -735,10 +735,9 @@ changes:
   outline, the M8 and M9 mesh and every base layer with the release 1.4
   layout.
 - The register map, clocks and port budgets are those of release 1.4.
-  After ``ctl_rst_n`` falls, ``trk_ready`` is low from the ``clk`` edge
-  after ``ctl_clk`` edge 2 until software sets ``CTRL.enable`` again, so no
-  event begins with the reset values of the configuration (interface
-  specification, section 2).
+  Its function differs from that of release 1.4 only in when
+  ``trk_ready`` falls after ``ctl_rst_n`` (interface specification,
+  section 2).
 - The ``shift`` SDC times ``scan_en`` from its pin with 2,000 ps outside
   the block, counted from the mean clock arrival, and no minimum. The
   chip's test controller must deliver each edge of ``scan_en`` within that

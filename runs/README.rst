@@ -59,6 +59,10 @@ Run   Commit    Stage            Setup WNS   TNS       Hold WNS   Overflow  DRC 
                 rebuilt, 1.4                           (FF)                                    ``releases.rst``
                 sign-off,
                 release
+14    10fc96f,  1.0 to 1.4       +25.0 ps    0         +12.5 ps   0         0      7,059.4     ``release_1_5.rst``,
+      dc67992   rebuilt, 1.5                           (FF)                                    ``releases.rst``
+                change, sign-
+                off, release
 ====  ========  ===============  ==========  ========  =========  ========  =====  ==========  ====================================
 
 Run 3's layout was built with constraint edits that were committed right
@@ -176,6 +180,24 @@ the last sign-off. Alone, on a clean clone of ``c028c57``, the commit
 that records the run, it passed in 794 s. An earlier attempt at ``2273912`` was ended by a
 machine stop and decided nothing. ``releases.rst`` gives the account.
 
+Run 14 is release 1.5, the metal-only repair of release 1.4. In the
+working tree of ``f85f26e`` on an empty build folder, releases 1.0 to 1.4
+were rebuilt equal to their digests, with every committed view and spare
+list equal. The change claimed one spare ``NAND2xp5`` and rerouted five
+nets. A first ``make signoff-eco2``, in a clean checkout of ``5ee898a``,
+passed 28 checks and failed ``crossings`` on the shift mode's paths from
+the functional inputs, which ``10fc96f`` lists. ``make signoff-eco2``, run
+as one command on an empty build folder in a clean checkout of
+``10fc96f`` at 8 threads, then rebuilt release 1.4 to its digests, made
+the change and gave SIGNOFF PASS for ``dvf_eco2`` with 30 checks passed,
+every own check passed, in 1,975 s. It recorded the rows of release 1.5
+in ``runs/signoff.csv`` (``2c589ca``). On the same build folder, in a clean checkout of
+``dc67992``, ``signoff run signoff/dvf_eco2.toml --release`` gave SIGNOFF
+PASS with 32 checks passed, among them ``lock``, ``frozen``, ``rebuilt``
+(6 of 6), the planted fault and ``record`` (22 of 22), in 49 minutes. CI
+passed on a clean clone of ``dc67992`` in 865 s beside it. ``release_1_5.rst``
+gives the builds and runs, and ``releases.rst`` the account.
+
 Checks seen to fail
 ===================
 
@@ -290,6 +312,18 @@ sign-off ``rebuilt``, 1.3 views     the committed FF view with one            ca
 sign-off ``rebuilt``, spare list    the committed spare list with one spare   caught in every sign-off of release 1.4
                                     flop's clock leaf edited by hand (fault
                                     ``spare_list_edited``)
+``make eco2-start``                 the release 1.3 layout as the start       ``eco2: the start layout differs from
+                                                                              release 1.4``, exit 1
+``eco2_apply.tcl``                  the release 1.3 database, which has no    ``eco: no free NAND2xp5_ASAP7_75t_L``,
+                                    spares                                    exit 1
+``report_change_paths.tcl``         the release 1.4 layout, which lacks the   ``report_change_paths: no net of the
+                                    change                                    change``, exit 1
+``make digests-1-5``                the release 1.5 DEF with one byte added   ``digests: the layout in ... differs from
+                                    at its end                                release 1.5``, make stops
+``report_spares.py``, claimed       the release 1.5 spare list without        ``spare_g05r03_nor1 is left out of the
+                                    ``spare_g05r03_nor1``                     spare list but still tied``, exit 1
+bench ``reset_entry``               the 1.4 RTL under the 1.5 bench (fault    12 errors, beats taken from edge 4 + 1,
+                                    ``eco2_enable_alone``)                    ``BENCH FAIL``
 ==================================  ========================================  =============================================
 
 The ECO stage stops on a routing violation after its detailed route. That

@@ -4,13 +4,89 @@ Releases
 
 .. sectnum::
 
-This record holds the release runs of releases 1.0 to 1.4 of ``dvf``,
+This record holds the release runs of releases 1.0 to 1.5 of ``dvf``,
 newest first, with the commands and commits that built and judged each
 release layout, their durations, the checks passed and the digests. It
 also gives how each later release is built, what each release closed and
 what stays open. Every run that decided something is listed with its
 figures in the runs table (``README.rst`` in this folder), which names
 the record of each run.
+
+Release 1.5: control-reset repair
+=================================
+
+Release 1.5 is release 1.4 repaired by a metal-only change at commit
+``10fc96f`` (design plan, section 16). After a control reset the track
+port takes no new event until software sets ``CTRL.enable`` again, and the
+``shift`` mode times ``scan_en`` from its pin. The change, its bench test
+and its figures beside those of release 1.4 are in ``release_1_5.rst``,
+and what it means for the chip is given in the integration notes, section
+15. The abstract, pins, register map and clocks equal those of release
+1.4, and the timing views and spare list are its own.
+
+Release run
+-----------
+
+Run 14 ended with the two commands in the table below, on one build
+folder. Both gave SIGNOFF PASS.
+
+=================================================  ===========  ===================  =============  =========
+Command                                            Checkout     Configuration        Checks passed  Minutes
+=================================================  ===========  ===================  =============  =========
+``make signoff-eco2``                              ``10fc96f``  ``dvf_eco2.toml``    30             33
+``signoff run signoff/dvf_eco2.toml --release``    ``dc67992``  ``dvf_eco2.toml``    32             49
+=================================================  ===========  ===================  =============  =========
+
+``make signoff-eco2`` ran as one command on an empty build folder in a
+clean checkout of ``10fc96f``, at 8 threads, from 01:15 to 01:48 UTC. It
+built release 1.4, found it equal to its recorded digests, made the
+change, and gave SIGNOFF PASS with 30 checks passed, among them
+``frozen`` with the base layers against release 1.4, ``equiv``, ``rtl``,
+``bench`` (the 12 runs with ``reset_entry``), ``crossings``,
+``rebuilt`` (6 of 6) and the goals. Every project check passed on the
+layout and the patched RTL, the spare report with the claimed spare
+included. It wrote the 20 figures of release 1.5 to ``runs/signoff.csv``
+(``2c589ca``). Its layout equals the development build bit for bit, with
+the digests ``dec46835...`` (DEF) and ``492f69f5...`` (netlist), which
+``eco/release_1_5.sha256`` now keeps.
+
+On the same build folder, in a clean checkout of ``dc67992``, the commit
+that holds those figures, ``signoff run signoff/dvf_eco2.toml --release``
+gave SIGNOFF PASS at the release bars, from 01:50 to 02:39 UTC. Its 32
+checks passed include:
+
+- ``lock``, ``frozen`` and ``rebuilt`` (6 of 6);
+- the goals on cells added and nets rerouted, power and cell area;
+- the planted fault ``eco2_enable_alone``, caught by the bench run
+  ``test=resets,held_responses,reset_entry`` with ``BENCH FAIL``;
+- ``record`` (22 of 22).
+
+CI (``.ci/run``, ``make ci``) now also runs the release 1.5 bench. On a
+clean clone of ``dc67992`` with an empty ``HOME`` and a bare environment,
+it passed in 865 s while the release run went on beside it.
+
+Layout
+------
+
+.. image:: ../doc/layout_1_5.png
+
+Routed layout of release 1.5, drawn by ``make eco2-layout-image``. It
+differs from that of release 1.4 only in the five rerouted nets.
+
+Closed
+------
+
+Release 1.5 closed the items below.
+
+- After ``ctl_rst_n`` falls, the last beat that begins an event is taken
+  at the ``clk`` edge after ``ctl_clk`` edge 2, and ``trk_ready`` stays
+  low until ``CTRL.enable`` is set again. ``reset_entry`` fails on the
+  release 1.4 RTL and passes on release 1.5.
+- ``scan_en`` is timed in the ``shift`` mode at setup and hold, with
+  +2,370 ps and +60.3 ps, and the ``shift`` views carry its arcs.
+- No cell was added, moved or resized, and five nets were rerouted.
+- Every target of release 1.4 holds, with the figures of release 1.4 but
+  for the bus coupling check at +9.1 ps of setup (1.4: +8.9 ps).
 
 Release 1.4: spare cells
 ========================
@@ -468,6 +544,94 @@ Release 1.0 closed the items below.
   ports are driven by 528 tie cells.
 - The netlist of the flow is proved equal to the RTL in CI.
 
+Targets of release 1.3
+======================
+
+The table gives the figures of release 1.3 (run 11, rebuilt equal by runs
+13 and 14) against the targets of the README, whose table gives those of
+releases 1.4 and 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Release 1.3, run 11
+     - Source
+   * - Core clock, setup at SS
+     - +35.1 ps
+     - sign-off
+   * - Hold at FF and SS
+     - +12.5 ps (FF), +32.9 ps (SS)
+     - sign-off
+   * - Shift mode, 5 ns
+     - setup +1,867 ps, hold +12.5 ps
+     - sign-off
+   * - Timing with the chip's M7 buses beside the block
+     - setup +9.1 ps (SS), hold +12.9 ps (FF)
+     - ``make check-bus-timing``
+   * - Longest fill, sustained 48-track events
+     - 492 cycles
+     - bench ``test=workload``, goal ``bench_fill_cycles``
+   * - Two-bank event
+     - 776 cycles, list exact
+     - bench ``test=corner``
+   * - ``SAT_COUNT``
+     - the 1.1 bench passes, on the RTL and the release netlist
+     - bench ``test=saturation``, gatesim
+   * - Abstract
+     - equal; ports, pins, pin order, outline, M8 and M9 equal to 1.0's layout
+     - sign-off ``rebuilt``, ``frozen``
+   * - Lane count
+     - 5 lanes, 47,081 placed cells
+     - sign-off
+   * - Outline
+     - die 155.52 x 103.68 um (16,124.3 um2), 62.3% routed
+     - goal ``die_area_um2``
+   * - Scan
+     - 16 chains of 477 to 486 flops, every chain flushed
+     - ``make scan-flush``
+   * - Signal layers
+     - 810 of 2,430 M7 tracks reserved, no wire on them, open in the LEF
+     - ``make check-m7``
+   * - SLVT share
+     - 11.7%
+     - ``make check-slvt``
+   * - Static IR drop
+     - 1.61% (11.3 mV)
+     - sign-off
+   * - Power at the workload
+     - 31.17 mW
+     - sign-off
+   * - Cell area
+     - 6,902.8 um2
+     - sign-off ``goals``
+   * - Hold cells
+     - 3,828 (243.8 um2); 995 on scan inputs
+     - ``make spare-reports``, ``make lp-reports``
+   * - Clock trees
+     - skew 34.3 ps (clk), 22.8 ps (ctl_clk) at SS; ctl_clk mean 19.3 ps later; clock slew 49.7 ps
+     - ``make report-clock-trees``, sign-off
+   * - Update loop
+     - worst +123.0 ps (SS setup) and +29.7 ps (FF hold), none excepted
+     - ``make report-update-loop``
+   * - Coverage
+     - 99.7% lines, 98.9% branches
+     - sign-off coverage
+   * - Mutants
+     - 30 of 30, 18 of 20
+     - sign-off mutants
+   * - Planted faults
+     - 1 of 1 in every run
+     - sign-off faults
+   * - Committed views
+     - LEF and the four 1.3 Liberty views equal
+     - sign-off rebuilt
+   * - DRC, LVS, routing
+     - clean, 18,871 stock markers
+     - sign-off
+
+
 Targets of releases 1.0 to 1.2
 ==============================
 
@@ -475,7 +639,8 @@ The table compares the specification's targets with the figures of
 releases 1.2 (run 9), 1.1 (run 8, rebuilt equal by runs 9, 11 and 13) and
 1.0 (run 7). The clock targets of release 1.2 are its own limits, ``clk``
 at 833.3 ps and ``ctl_clk`` at 1666.6 ps, with 2.68 mW a register file.
-The README gives those of releases 1.3 and 1.4.
+The README gives those of releases 1.4 and 1.5, and the section above
+those of release 1.3.
 
 .. list-table::
    :header-rows: 1
