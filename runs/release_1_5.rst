@@ -181,6 +181,29 @@ fault:
 CI passed on a clean clone of ``dc67992`` in 865 s, with the release run
 beside it.
 
+Scan enable in sign-off's timing report
+=======================================
+
+Sign-off's ``shift`` reports of attempt 2 (``timing/shift/SS`` and
+``timing/shift/FF``) show the path group ``scan_en`` at both corners. Its
+worst ends are the lanes' clock gates for setup and clock gates that
+synthesis inferred (``clockgate$_*``) for hold:
+
+.. code-block:: text
+
+   SS setup  scan_en (input port clocked by clk) -> g_lane[3].u_lane.u_gate.u_icg   2.3705  slack (MET)
+   SS hold   scan_en (input port clocked by clk) -> clockgate$_766                  0.1193  slack (MET)
+   FF setup  scan_en (input port clocked by clk) -> g_lane[3].u_lane.u_gate.u_icg   2.6188  slack (MET)
+   FF hold   scan_en (input port clocked by clk) -> clockgate$_14                   0.0603  slack (MET)
+
+   FF hold, clockgate$_14:
+                              0.0000    0.1469 v input external delay
+     1    3.0180    0.0104    0.0045    0.1514 v scan_en (in)
+     4   18.7943    0.0313    0.0205    0.1719 v rebuffer205/Y (BUFx4_ASAP7_75t_L)
+    38   33.5761    0.0207    0.0254    0.1972 v rebuffer373/Y (BUFx12f_ASAP7_75t_L)
+                    0.0263    0.0048    0.2021 v clockgate$_14/SE (ICGx1_ASAP7_75t_L)
+                                        0.1417   data required time
+
 Figures
 =======
 
