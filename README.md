@@ -158,18 +158,19 @@ Open in release 1.4 and kept by release 1.5, each given in full in [runs/release
 - Release 1.4 gave up 10.1 ps of setup and 0.60 mW against release 1.3 (run 13 against run 11). Of that power, 0.18 mW is in the spare flops' clock pins (about 1.2 uW each against the plan's 0.5 uW) and 0.39 mW in the larger clock tree (`make spare-reports`, run 13).
 - Sign-off's equivalence and RTL checks compare the registers of the synthesized netlist, so the 146 spare flops, which drive nothing, are no compare point (run 13).
 - The 38 spare flops beside the AXI slave and the radius table take `ctl_clk`. A `clk` register there therefore lies up to 39.5 um from a `clk` spare flop, and eight leaves carry spare flops alone (`make spare-report`, run 13).
-- The bus coupling check keeps +8.9 ps of setup at SS on a scan input into the radius table. Its limit, 0 ps, is met. The same check read +9.1 ps in release 1.3 and +23.0 ps in release 1.1.
+- The bus coupling check keeps +9.1 ps of setup at SS in release 1.5 and +8.9 ps in release 1.4, on a scan input into the radius table. Its limit, 0 ps, is met. The cause of the 0.2 ps between 1.4 and 1.5 was not traced. The same check read +9.1 ps in release 1.3 and +23.0 ps in release 1.1.
 
   | Release | Figure | Run | Commit |
   |---|---|---|---|
+  | 1.5 | +9.1 ps | 14 | `10fc96f` |
   | 1.4 | +8.9 ps | 13 | `ab2a014` |
   | 1.3 | +9.1 ps | 11 | `d877908` |
   | 1.1 | +23.0 ps | 8 | `eda67e3` |
-- The hold cells stay at 3,870 in release 1.4 (run 13) and 3,828 in release 1.3 (run 11), against about 2,300 to 2,500 estimated for release 1.3. Almost all of them stand between clock leaves (`make report-hold-leaves` on run 11's layout, at `ab2a014`).
+- The hold cells stay at 3,870 in releases 1.5 (run 14) and 1.4 (run 13) and 3,828 in release 1.3 (run 11), against about 2,300 to 2,500 estimated for release 1.3. Almost all of them stand between clock leaves (`make report-hold-leaves` on run 11's layout, at `ab2a014`).
 - Synthesis gates no register whose synchronous reset overrides its enable. The radius table's gate is therefore added in the floorplan step, and 439 other such registers stay clocked on every edge (release 1.3, run 10).
-- The SRAM clock taps lead their banks by 47.7 to 53.8 ps in release 1.4 (run 13), against the 60 ps aimed at.
+- The SRAM clock taps lead their banks by 47.7 to 53.8 ps in releases 1.5 and 1.4 (runs 14 and 13), against the 60 ps aimed at.
 - The release runs of releases 1.0 to 1.3 date from runs 7 to 11, and run 13 repeated only their whole sign-offs.
-- `make signoff` takes 244 minutes for five releases (run 13).
+- `make signoff` took 244 minutes for five releases (run 13). With release 1.5 it runs six sign-offs; `make signoff-eco2` alone took 1,975 s (run 14), and the whole command was not run.
 - CI took 19 min 33 s on a clean clone of `ab2a014` with a sign-off beside it, close to its 20-minute aim. Alone, it took 827 s at `1605b49` and 794 s at `c028c57`.
 - Figures that involve the register files are estimates, and the hold margins are empirical. The weaknesses of releases 1.0 to 1.2 stand in section 10 of [runs/releases.rst](runs/releases.rst).
 
