@@ -324,7 +324,7 @@ Topic                                                          Section
 =============================================================  =============
 reset pins, synchronizers, reset width with both clocks        2
 running, and what each reset clears
-restart flag of the first list after a core reset              5.1
+restart flag of the first event after a core reset             5.1
 registers, and the order in which software reprograms the      6.2
 block between events (``CTRL.enable``, ``STATUS.idle``)
 resets and register writes during traffic                      7

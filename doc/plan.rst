@@ -116,8 +116,9 @@ in reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are held
 low as well. After ``ctl_rst_n``, the event in flight still completes. The ingress
 samples ``CTRL.enable`` only between events, and the event controller
 takes its own copies of ``CTRL.spy`` and ``THRESHOLD`` at each copy swap.
-The first list after a core reset carries the restart flag, because its
-tracks may be the rest of an event that the reset cut.
+The list of the first event after a core reset carries the restart flag,
+because its tracks may be the rest of an event that the reset cut. In spy
+mode that event's words carry no flag.
 
 The reset scheme follows these rules:
 
