@@ -240,10 +240,11 @@ outcome of each is given in the last column.
        normal-looking list.
      - moderate
      - The specification left this open. It now states that the
-       remaining beats form one event, and every word of the first list
-       after a core reset carries the restart flag in bit 29, so a
-       receiver can discard that list and any cut list before it. The
-       reference model and the RTL follow.
+       remaining beats form one event, and every word of the list of the
+       first event after a core reset carries the restart flag in bit 29
+       (none where that event is in spy mode), so a receiver can discard
+       that list and any cut list before it. The reference model and the
+       RTL follow.
      - Bench run ``test=restart`` against the model's words for tracks
        21 to 48 alone, and the model test ``restart_flags``.
    * - R15
