@@ -133,6 +133,7 @@ Closed in release 1.5, each given in full in
 - `make ci` passed on a clean clone of `dc67992` in 865 s, with the release run beside it.
 - Releases 1.0 to 1.4 rebuilt to their digests, with every committed view and spare list equal (run 14, working tree of `f85f26e`).
 - The interface specification now states the AXI slave's choice of request, the edge from which a write that clears `CTRL.enable` refuses a new event, `FILL_LAST` and `FILL_MAX` under the resets, the clear after `rst_n`, the restart flag in spy mode, the five-lane fill time and the list latency (`05f2a5a`, measured in the simulator on the release 1.5 RTL).
+- The plan, the integration notes and the design review's entry R14 state the restart flag as the interface specification does: it is on the list of the first event after a core reset, and on no word where that event is in spy mode (`793b8af`, `a54d0de`; documents only, so no layout or sign-off was repeated). `make ci` passed on a clean clone of `a54d0de` in 563 s.
 
 Open in release 1.5, each given in full in [runs/release_1_5.rst](runs/release_1_5.rst):
 
